@@ -1,0 +1,137 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the
+plan. Each finding below came with a failing case, and the plan was changed before the RTL was written. A second reading of
+the plan added findings S1 to S6. The last column names the test or run that covers each case. Bench runs are named by their
+plusargs (``test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - Bank 0 finishes lines 0, 4 and 8 in consecutive flit slots while ``eg_ready`` is low. With a single line buffer,
+       line 4 arrives before a registered ``hold`` can stop picks and overwrites line 0.
+     - high
+     - Four-line egress FIFO per partition. ``hold`` is raised from its free count early enough for every flit already
+       past the pick point.
+     - ``test=backpressure``; FIFO overflow assertion in the partition
+   * - R2
+     - Tiles 0 to 7 are active and tile 8 is queued. A flit for tile 8 stalls the port while owed flits for tile 0 wait
+       behind it, so nothing completes. After a power-off abort, the first late flit of an aborted tile stalls the port.
+     - high
+     - Every queued descriptor accepts flits through a 64-entry tile-ID CAM. Flits of unknown or aborted tiles are dropped
+       and counted, and ingress never stalls on a lookup.
+     - ``test=skew``, ``test=power``
+   * - R3
+     - Sixteen ranks interleaved flit by flit put 16 flits for line 0 into one bank, which issues one per 8 cycles without
+       forwarding. The rate falls to about 942 flits per 1,000 cycles (653 at 32 ranks).
+     - high
+     - The bank forwards a new sum and count to the next beat of the same line, so same-line flits issue in consecutive
+       slots. The scheduler holds only a younger entry behind an older one of the same line.
+     - ``test=workload`` (``FIGURE flits_per_kcycle``), ``test=same_line`` (64 ranks)
+   * - R4
+     - Counts (16, 16) with strides (1, 128) map coordinates (0, 0) and (0, 8) to line 0 mod 1024, so two lines are summed
+       together. Counts (2048, 1, 1, 1) alias alike.
+     - high
+     - A push is rejected when its span exceeds 1,024 lines or when its dimensions do not nest. Overlap with a queued tile
+       is checked at push.
+     - ``test=skew``
+   * - R5
+     - Bank 1 picks slot 32, then slot 34 while slot 33 waits. A plain head and tail pointer either drops slot 33 or cannot
+       reuse slot 34.
+     - medium
+     - Window entries carry their slot number, and slots are freed one by one into a shared free list (see S1).
+     - ``test=skew`` (same-line pairs interleaved with other lines); assertion that no live slot is overwritten
+   * - R6
+     - The isolate flop is a scan flop and toggles during shift, so the AND clamps on every partition ``scan_out`` cut the
+       partition chains in some cycles.
+     - high
+     - Clamp enable is the isolate flop AND NOT ``test_mode``, held by case analysis in the shift mode.
+     - scan shift simulation of the final netlists through every chain
+   * - R7
+     - A core reset while the rail is off. If reset releases the clamps, unknowns from unpowered outputs reach always-on
+       flops. If reset keeps them set, an ordinary power-on never leaves isolation.
+     - high
+     - Core reset puts the power controller into the off state. On release it restores when ``pm_off_req`` is low and
+       acknowledges when it is high.
+     - ``test=power``; four-state power-off simulation of the final netlists
+   * - R8
+     - A 64-rank tile wraps a 6-bit count. The 64th contribution writes 64, which reads 0, so the line never finishes.
+     - high
+     - The count holds contributions already summed (0 to 63), and the last contribution is the one that finds rank count
+       minus 1. Rank counts outside 1 to 64 are rejected at push.
+     - ``test=same_line``
+   * - R9
+     - A 25 um offset from a die-centred supply grid leaves no VSS bump within 52 um of any edge, and 24 VSS bumps return
+       the current of 35 supply bumps.
+     - high
+     - The die outline and the bump origins are chosen together, so every rail has a bump within 25 um of each edge it
+       reaches. A script writes the sites from the floorplan.
+     - top-level ``ir`` check; bump map picture in the run record
+   * - R10
+     - The centre site's pad straddles the channel between partitions 1 and 2, so it becomes VDD_AO and leaves 100 um
+       between VDD_SW columns.
+     - high
+     - A site over a partition or over the channel between two is VDD_SW, and each partition has at least two VDD_SW
+       bumps. The drop limit is shared as 0.4% in the partition and 2.0% at the top.
+     - top-level ``ir`` check at 2.0%, partition ``ir`` check at 0.4%
+   * - R11
+     - A partition planned at 54% from the synthesis count grows 8 to 24% through scan, tree, repair and hold buffers, which
+       reaches 57 to 63%, and the stacked macros leave no height to grow into.
+     - medium
+     - The partition outline is sized for the routed cell area. Growth widens it, and the strip takes the extra die height.
+     - floorplan check of routed utilization against 54%
+   * - R12
+     - The cell ceilings allow three times the estimate, because synthesis passes up to 1.5 times the ``cells`` setting.
+     - medium
+     - None. ``cells`` stays at twice each level's estimate because synthesis settings alone move the count by half. The
+       54% utilization and the die-area goal bound the area.
+     - size check at each level; utilization check
+   * - S1
+     - Sixty-four ranks interleaved flit by flit send 64 consecutive flits to bank 0. With fixed 32-slot queues, bank 0's
+       queue is full after about 43 cycles, ingress blocks the idle banks, and the rate falls to about 504 flits per 1,000
+       cycles.
+     - high
+     - All 128 slots come from one free list, and each bank keeps its arrival order as a linked list of slot numbers. Peak
+       occupancy for this case is 96 slots.
+     - ``test=same_line`` (64-rank rate)
+   * - S2
+     - Flits left in staging at power-off are issued after restore into lines that a new tile now uses, and are summed into
+       it.
+     - high
+     - After ``in_ready`` falls, picks stop and issued beats finish. Staging, the free list, the windows and the address
+       pipeline are then cleared before ``pm_off_ack`` rises.
+     - ``test=power``
+   * - S3
+     - With ``tck`` static and ``trst_n`` tied low, the TAP's flops keep their power-up values, and a BIST start bit that
+       comes up as 1 overwrites the descriptors and lines.
+     - high
+     - The raw ``trst_n`` is ANDed into the BIST request before it leaves the ``tck`` domain, so no ``tck`` edge is needed.
+     - ``test=jtag``; ``test=resets``
+   * - S4
+     - Egress must send the line of buffer line 100 of a tile with base 100 to the destination address itself, but the base
+       sits in a register-file word whose read port serves the address unit.
+     - high
+     - Each entry keeps its buffer base in flops beside the CAM. ``eg_addr`` is the destination plus
+       ((line - base) mod 1024).
+     - ``test=workload`` (non-zero bases, a tile that wraps past line 1023)
+   * - S5
+     - An aborted tile is queued again under the same ID while an old flit is still in the router, and the old flit counts
+       as a contribution to the new tile.
+     - medium
+     - None in hardware, because the engine cannot tell an old flit from a new one. The interface states that an aborted or
+       reset tile ID must not be reused until its old flits have been dropped.
+     - integration rule in the interface specification
+   * - S6
+     - The last line of a tile waits on ``eg_*`` while ``eg_ready`` is low, and a design that counts lines when they are
+       picked pulses ``tile_done`` before the data has left.
+     - high
+     - A line counts only in a cycle with ``eg_valid`` and ``eg_ready`` high, and ``tile_done`` follows the last such cycle.
+     - ``test=backpressure``
