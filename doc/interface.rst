@@ -171,7 +171,8 @@ The span of a descriptor is ``1 + sum over d of (count_d - 1) x stride_d`` lines
 Push checks
 ~~~~~~~~~~~
 
-A push is checked in the order below. The first failing check rejects it with ``apb_slverr``, writes its code to
+A push is checked in the order below. During a core reset a push is rejected with code 8 at once, because the core
+cannot check it. Otherwise the first failing check rejects it with ``apb_slverr``, writes its code to
 PUSH_RESULT and has no other effect.
 
 .. list-table::
