@@ -265,8 +265,8 @@ can push a similar descriptor by rewriting only the words that change.
 Ingress
 -------
 
-``in_ready`` is low while the core is in reset, from ``pm_off_req`` rising until the partitions have been restored, while
-BIST runs, and while staging has too few free slots to take every flit that could still arrive before the next free count is
+``in_ready`` is low while the core is in reset, from the fourth rising edge of ``clk`` at which ``pm_off_req`` is high until
+the partitions have been restored, while BIST runs, and while staging has too few free slots to take every flit that could still arrive before the next free count is
 seen. A flit is accepted in a cycle with ``in_valid`` and ``in_ready`` high. The port never stalls on the content of a flit.
 
 An accepted flit whose tile is not queued is dropped and counted in DROP_UNKNOWN. One whose tile is queued but whose
@@ -287,16 +287,16 @@ order. ``eg_ready`` may stay low for any time without loss.
 Tile done
 ---------
 
-A line counts as delivered in the cycle in which ``eg_valid`` and ``eg_ready`` are high. In the cycle after a tile's last line
-is delivered, ``tile_done`` is high for one cycle with ``tile_done_id`` set to the tile ID, DONE increments, and the tile's
-entry is free. Two tiles never complete in the same cycle, because one line is delivered per cycle at most.
+A line counts as delivered in the cycle in which ``eg_valid`` and ``eg_ready`` are high. When a tile's last line
+is delivered, ``tile_done`` is high in the second cycle after that delivery, for one cycle, with ``tile_done_id`` set to the
+tile ID. DONE increments and the tile's entry is free from the same cycle. Two tiles never complete in the same cycle, because one line is delivered per cycle at most.
 
 Power sequence
 --------------
 
 The partitions sit on the switched rail. To switch them off, the power manager raises ``pm_off_req``. The engine then
 
-1. drops ``in_ready``,
+1. drops ``in_ready`` within three cycles (a flit accepted in those cycles is taken as usual and aborted with its tile),
 2. stops starting new flits into the banks and lets those already started finish,
 3. discards the flits waiting in staging and aborts every queued tile (the entries are freed, ABORTED counts them, no
    ``tile_done`` is given, and later flits of those tiles are dropped as unknown),
@@ -326,17 +326,21 @@ Resets
        ``in_ready`` and ``eg_valid`` are low from the first cycle of reset. When the reset ends with ``pm_off_req`` low, the
        engine restores the partitions as in the power sequence and then raises ``in_ready``. When it ends with ``pm_off_req``
        high, the engine raises ``pm_off_ack`` and stays off. During a core reset, reads of core registers return ``apb_slverr``
-       and a push is rejected with code 8. ``pm_idle`` is low during reset.
+       and a push is rejected with code 8. ``pm_off_ack`` is low and ``pm_idle`` is high during reset, since no tile is queued.
    * - ``preset_n``
      - Clears PUSH_RESULT, the APB handshake and the holding registers. Queued tiles, traffic and counters are untouched. A push
        that the reset interrupts either took effect or did not, which you can tell from STATUS. After the reset ends, an access
        to DESC0 to DESC7 or PUSH waits until the core has closed any crossing that the reset left open.
    * - ``trst_n``
      - Puts the TAP into Test-Logic-Reset with IDCODE selected, and clears the BIST start request. While ``trst_n`` is low, no
-       BIST can start, even without ``tck`` edges. The core and APB are untouched.
+       BIST can start, even without ``tck`` edges. The TAP stays in Test-Logic-Reset for the first two rising edges of ``tck``
+       after ``trst_n`` rises, whatever ``tms`` is. The core and APB are untouched.
 
-A reset must be held for at least 16 cycles of its clock with the clock running. An access in the first cycle after a reset
-ends is served normally, except that ``in_ready`` stays low until the restore that follows a core reset has finished.
+A reset must be held for at least 16 cycles of its clock with the clock running. Each reset reaches its logic through a
+two-stage synchronizer, so the logic leaves reset two cycles of its clock after the pin rises. An APB access in the first
+cycle after ``preset_n`` rises is served with wait states, a flit offered in the first cycle after ``rst_n`` rises waits
+because ``in_ready`` stays low until the restore has finished, and a TAP move in the first cycle after ``trst_n`` rises is
+ignored as stated above.
 
 Test access port
 ----------------
@@ -363,9 +367,11 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register (capture value 010
      - 1 bit
 
 BIST runs March C- on every word of the 28 macros at the core clock. Done bits rise when each level has finished and stay
-high while MBIST_CTRL holds 1. A fail bit is valid once its done bit is high. BIST overwrites descriptors, staged flits and
+high while MBIST_CTRL holds 1. A fail bit is valid once its done bit is high. Writing 0 to MBIST_CTRL clears every done and
+fail bit. BIST overwrites descriptors, staged flits and
 bank lines, so the engine accepts no flit and no push while MBIST_CTRL is 1, and you must apply a core reset before traffic
-resumes.
+resumes. Start BIST with no tile queued and no line on ``eg_*``; ``eg_valid`` and ``tile_done`` then stay low until that
+core reset.
 
 Where requests meet
 -------------------

@@ -1,0 +1,265 @@
+Kitimat-RSE specification
+=========================
+
+Kitimat-RSE is the tensor reduce-scatter engine of an L2 slice. One engine sits beside each of the 64 slice routers. It
+sums the contributions of remote ranks to a tile, line by line, in the order in which they arrive, and sends each line to
+its destination once every rank has contributed. The engine is built in ASAP7 at 800 MHz as two levels: the top
+``kitimat_rse`` on the always-on rail VDD_AO, and four copies of the hardened bank partition ``rse_bank`` (instances
+``u_bank0`` to ``u_bank3``) on the switched rail VDD_SW. What is seen at the ports and registers is specified in the
+interface specification (Kitimat-RSE interface). This document gives the structure behind it, with its floorplan, clocking
+and the sizes and margins that follow from them.
+
+Data flow
+---------
+
+A flit carries one 64-byte line of one rank's contribution. It passes through these units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 20 10 65
+
+   * - step
+     - unit
+     - level
+     - function
+   * - 1
+     - ingress (``u_ingress``)
+     - top
+     - captures the flit at the north pins, allocates one of 128 staging slots and writes the whole flit into it
+   * - 2
+     - address unit (``u_control/u_address``)
+     - top
+     - looks the tile up among all queued descriptors, checks the coordinates against the counts and computes the
+       buffer line, its bank (line[1:0]) and bank line (line[9:2])
+   * - 3
+     - staging (``u_staging``)
+     - top
+     - appends the slot to its bank's arrival list, or frees it when the flit is dropped
+   * - 4
+     - scheduler (``u_sched0`` to ``u_sched3``)
+     - top
+     - each bank picks one flit from an 8-entry window in one cycle and issues its four 16-byte beats on four
+       consecutive cycles
+   * - 5
+     - crossbar (``u_crossbar``)
+     - top
+     - staging pair k feeds bank (k - t) mod 4 in cycle t
+   * - 6
+     - bank pipeline
+     - partition
+     - looks up the line's contribution count, reads beat k from macro k or takes a forwarded sum, adds in LANES lanes
+       and writes the sum back
+   * - 7
+     - egress
+     - partition, top
+     - the last contribution's sums enter a 4-line FIFO, and the top picks one bank per cycle and drives ``eg_*``
+   * - 8
+     - tile counters (``u_control/u_tile_counters``)
+     - top
+     - count delivered lines per tile and pulse ``tile_done`` when a tile is complete
+
+Descriptor pool
+~~~~~~~~~~~~~~~
+
+Descriptors are written over APB into holding registers in the ``pclk`` domain. A write to PUSH raises a request that
+crosses into the core domain while the 256-bit word is held, and the core answers with the result code through an
+acknowledge that crosses back. The pool has 64 entries. Each descriptor word is stored in its own ``fakeregfile_64x64`` at
+the entry's address (control, destination, count and stride), so each read port has one user: the address unit reads the
+control, count and stride words, and egress reads the destination word. Beside the register files each entry keeps in flops
+its tile ID (the CAM), buffer base, span, remaining lines, format, rank count and a valid bit.
+
+Every queued descriptor accepts flits as soon as its push has completed, because ranks may run ahead of each other by many
+tiles, and a port that waited for one tile would block the flits that finish older ones. Entries are allocated from a free
+mask at push and freed when the tile completes or is aborted.
+
+The push checks are those of the interface specification. The overlap check compares the new tile's circular interval of
+buffer lines with that of each queued entry, one entry per cycle, which the slow push path allows.
+
+Staging
+~~~~~~~
+
+Staging holds 128 flits in eight ``fakeregfile_128x64``. Staging pair k (macros 2k and 2k+1) holds beat k, bytes 16k to
+16k+15, of every slot. A flit is written whole into one slot in the cycle after capture, before its bank is known, so the
+address unit carries only the slot number and the flit's coordinates. Slots come from one free list shared by the four
+banks, and each bank keeps its flits in arrival order as a linked list of slot numbers. A slot returns to the free list when
+its last beat has been read, or when the address unit drops its flit. Each macro takes one write (the ingress flit) and one
+read (one beat) per cycle.
+
+A shared free list is needed because a fair router that interleaves 64 ranks flit by flit sends 64 consecutive flits to one
+bank. That bank issues one flit per 4 cycles, so its list grows by three flits in every four cycles. Over the 256 cycles in
+which bank 0 drains its run, banks 1 to 3 receive theirs, and peak occupancy is 48 + 32 + 16 = 96 slots. Fixed 32-slot
+queues would fill after about 43 cycles and halve the rate.
+
+Beat rotation
+~~~~~~~~~~~~~
+
+A 2-bit phase t counts every core cycle from reset. In cycle t bank b reads staging pair (t + b) mod 4 and, L cycles later,
+bank macro (t + b) mod 4, so the four banks never want the same staging pair. A bank writes a sum back D cycles after reading
+its macro, and D is not a multiple of 4, so the macro written in a cycle is never the macro read in that cycle. This holds
+through bubbles because the rotation never pauses, and every single-port bank macro sees at most one access per cycle.
+
+Scheduler
+~~~~~~~~~
+
+Each bank's window holds the 8 oldest unissued flits of its list, each with its slot number. In one cycle the scheduler
+picks the oldest entry that has no older window entry naming the same line, while the partition's ``hold`` and the power
+controller's stop are low. The chosen flit's beats go out on the next four cycles, beginning with whatever beat the rotation
+gives. Entries leave the window out of order, and the window refills from the head of the list.
+
+Bank pipeline
+~~~~~~~~~~~~~
+
+Each bank line lives as four 128-bit beats, beat k in bank macro k (``fakeram_256x128``). The partition keeps in flops a
+6-bit count of the contributions already summed for each of its 256 lines. A contribution that finds count 0 is added to
+negative zero, which is the exact identity under round to nearest even. A contribution that finds the rank count minus 1 is
+the last one. Its sums are collected into a line for the egress FIFO, the count returns to 0, and the line is free for the
+next tile, so a 64-rank tile never needs a count of 64.
+
+Contributions to one line are added in ingress acceptance order, so the result is bit-exact against a model that sums in
+arrival order. A new sum is forwarded to the next beat of the same line and the count alike, so a flit for that line can issue
+in the very next flit slot. Beat k of the following flit arrives exactly 4 cycles after beat k of this one, or 8 or more
+cycles after it when the scheduler leaves a gap. The forwarding path covers the 4-cycle case, and the macro holds the written
+sum by the 8-cycle case, so no window of cycles needs a hold beyond the same-line order in the scheduler.
+
+FP32 additions follow IEEE 754 binary32 with round to nearest even, subnormals kept. BF16 additions take two bfloat16 values
+per 32-bit lane, each rounded to nearest even from the exact sum. NaN results are the canonical quiet NaN. LANES sets the
+adders per bank and is 4, so one 128-bit beat is summed per cycle.
+
+Egress
+~~~~~~
+
+The egress FIFO of a partition holds 4 lines. The partition raises ``hold`` from its free count so that every flit that the
+scheduler picked before it saw ``hold`` still finds room, because the rotation never pauses for a beat in flight. The top
+picks one bank per cycle among those offering a line, in round-robin order, reads the tile's destination word, and drives
+``eg_*`` from registers with a skid buffer. ``eg_addr`` is the destination plus ((line - base) mod 1024), which is the
+flit's offset within the tile.
+
+Tile counters
+~~~~~~~~~~~~~
+
+Each entry counts its remaining lines from the product of the counts. A line counts in the cycle in which it is delivered at
+``eg_*``. When the last line of a tile is delivered, ``tile_done`` pulses in the next cycle, and the entry is freed.
+
+Latency
+-------
+
+The router's credit depth allows a flit 22 cycles from the pins to the last bank write without contention, so a far
+partition cannot take extra stages, and all four partitions sit against the strip that holds staging.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+   * - ingress register
+     - 1
+   * - address unit (CAM, descriptor read, arithmetic)
+     - 4
+   * - append to the bank list and window
+     - 1
+   * - pick
+     - 1
+   * - staging read
+     - 1
+   * - crossbar register
+     - 1
+   * - partition input register
+     - 1
+   * - count lookup and macro read
+     - 2
+   * - add
+     - 3
+   * - write back
+     - 1
+   * - beats 2 to 4
+     - 3
+   * - total
+     - 19, leaving 3
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - domain
+   * - core
+     - ``clk``
+     - 1.25 ns
+     - everything but the two below
+   * - APB
+     - ``pclk``
+     - 10 ns, asynchronous
+     - APB slave and descriptor holding registers
+   * - JTAG
+     - ``tck``
+     - 40 ns, asynchronous
+     - TAP and its data registers
+   * - scan shift
+     - all three ports
+     - 10 ns
+     - shift mode only
+
+The resets are ``rst_n`` (core), ``preset_n`` (APB) and ``trst_n`` (JTAG). Every flop has a synchronous reset or none,
+because no ASAP7 scan flop has an asynchronous one. Each reset passes through a reset synchronizer in its own domain and must
+be held for at least 16 cycles with the clock running. The interface specification states what each reset alone does.
+
+Signals cross between domains only through two-stage synchronizers. A push or a core-register read raises a request level
+in the ``pclk`` domain while its address and data are held, and the core returns an acknowledge level while its answer is
+held. The TAP's BIST start crosses into the core domain as a level, and the BIST status crosses back as static levels. The
+raw ``trst_n`` is ANDed into the BIST request before it leaves the ``tck`` domain, so BIST cannot start while ``trst_n`` is
+low, even without ``tck`` edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - case analysis
+     - clocks
+   * - ``func``
+     - ``scan_en`` 0, ``test_mode`` 0
+     - 1.25, 10 and 40 ns
+   * - ``shift``
+     - ``scan_en`` 1, ``test_mode`` 1
+     - 10 ns on every clock
+   * - ``off``
+     - as ``func``, clamp enable 1
+     - as ``func``, with the top alone timed against partition outputs held by clamps
+
+Power domains and clamps
+------------------------
+
+Each partition is its own power domain and region with its own grid, all four on VDD_SW. The UPF states the domains, the
+supplies VDD_AO, VDD_SW and VSS, the power states and the isolation strategy, and names the clamp instances that exist in
+the netlist. No isolation cell is inserted by a tool, because the library has none.
+
+Every partition output, ``scan_out`` included, drives exactly one clamp and nothing else. A clamp is one kit AND2 (idle 0)
+or OR2 (idle 1, used for ``hold`` so that an off bank receives nothing) instantiated in a wrapper in the top and kept
+through synthesis. The clamp enable is the power controller's isolate flop ANDed with NOT ``test_mode``, so that the isolate
+flop toggling in a scan chain never cuts a partition chain during shift.
+
+The power controller runs the sequence of the interface specification in the states ON, DRAIN, ABORT, OFF and RESTORE. DRAIN
+lasts 32 cycles, which is longer than the pick-to-FIFO latency of the bank pipeline, so every issued beat has been summed
+before staging is cleared. A core reset puts the controller into OFF, whatever the rail is doing. When the reset ends, the
+controller restores if ``pm_off_req`` is low and acknowledges otherwise, so a core reset while the rail is off never releases
+a clamp onto an unpowered output.
+
+Test
+----
+
+Every flop is scanned. Each partition has 8 chains inside it, and the top has 10 chains on ``clk``, one on ``pclk`` and
+one on ``tck``. The project's own odb script swaps each plain flop for a scan flop after the floorplan and stitches the
+chains by location after global placement. Chains hold at most 1,000 flops, are balanced within 10% inside each clock, never
+mix clocks and never end on a synchronizer's first stage. ASAP7's scan flop has only an inverted output, so the chains
+invert.
+
+Clock gates are ICG cells behind a wrapper, with their test enable driven by ``scan_en``. The top gates each partition's
+clock for the power sequence and for its own wide registers, and each partition gates its own wide registers.
+
+The JTAG TAP (IEEE 1149.1 with IDCODE, BYPASS and MBIST control and status) starts March C- on all 28 macros at the core
+clock and reads pass or fail. The top's controller tests its twelve register files, and each partition has its own
+controller for its four macros. Every macro wrapper has a BIST collar that selects the test port and compares read data
+against the expected background with a sticky fail flag.

@@ -1,0 +1,26 @@
+# Bank partition sign-off
+include = "signoff/rse_bank.limits.toml"
+design = "designs/rse_bank.json"
+
+[files]
+synth = "build/rse_bank/1_synth.v"
+odb = "build/rse_bank/6_final.odb"
+gds = "build/rse_bank/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rse_bank/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rse_bank/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
