@@ -104,7 +104,12 @@ Scheduler
 Each bank's window holds the 8 oldest unissued flits of its list, each with its slot number. In one cycle the scheduler
 picks the oldest entry that has no older window entry naming the same line, while the partition's ``hold`` and the power
 controller's stop are low. The chosen flit's beats go out on the next four cycles, beginning with whatever beat the rotation
-gives. Entries leave the window out of order, and the window refills from the head of the list.
+gives, and its slot returns to the free list once the last beat has been read.
+
+Because the bank's forwarding covers every spacing of same-line flits (see Bank pipeline), the oldest entry is always
+eligible, so each bank issues its flits in arrival order. The window then serves as a prefetch buffer. The four lists share
+one 128-way head select, which serves one bank per cycle in turn, and the window hides that latency. Slots are still freed
+one by one, because the four banks drain at different rates.
 
 Bank pipeline
 ~~~~~~~~~~~~~
@@ -128,8 +133,12 @@ adders per bank and is 4, so one 128-bit beat is summed per cycle.
 Egress
 ~~~~~~
 
-The egress FIFO of a partition holds 4 lines. The partition raises ``hold`` from its free count so that every flit that the
-scheduler picked before it saw ``hold`` still finds room, because the rotation never pauses for a beat in flight. The top
+The egress FIFO of a partition holds 4 lines, and the registered ``line_*`` port holds a fifth. A line is reserved when its
+last contribution is decided (cycle 1 of the bank pipeline) and released when the top takes it. The partition raises
+``hold`` when 4 of the 5 places are reserved, so every flit that the scheduler picked before it saw ``hold`` still finds
+room, because the rotation never pauses for a beat in flight. From a pick to the partition input register is 3 cycles, and
+``hold`` reaches the pick through the clamp without a register, so at most one flit is past the pick point when ``hold``
+rises. The partition's overflow assertion allows two. The top
 picks one bank per cycle among those offering a line, in round-robin order, reads the tile's destination word, and drives
 ``eg_*`` from registers with a skid buffer. ``eg_addr`` is the destination plus ((line - base) mod 1024), which is the
 flit's offset within the tile.
