@@ -93,10 +93,10 @@ Ports
      - in
      -
      - scan shift enable and test mode; both 0 in functional operation
-   * - ``scan_in[43:0]``, ``scan_out[43:0]``
+   * - ``scan_in[46:0]``, ``scan_out[46:0]``
      - in, out
      - shift
-     - scan chains: 0 to 9 on ``clk``, 10 on ``pclk``, 11 on ``tck``, 12 + 8b + j is chain j of partition b
+     - scan chains: 0 to 12 on ``clk``, 13 on ``pclk``, 14 on ``tck``, 15 + 8b + j is chain j of partition b
 
 Every output is driven from a flip-flop. Every input goes to a flip-flop before any logic that is wider than one gate.
 

@@ -259,8 +259,8 @@ a clamp onto an unpowered output.
 Test
 ----
 
-Every flop is scanned. Each partition has 8 chains inside it, and the top has 10 chains on ``clk``, one on ``pclk`` and
-one on ``tck``. The project's own odb script swaps each plain flop for a scan flop after the floorplan and stitches the
+Every flop is scanned. Each partition has 8 chains inside it, and the top has 13 chains on ``clk``, one on ``pclk`` and
+one on ``tck``. The top's 11,850 flops on ``clk`` give chains of 912 flops. The project's own odb script swaps each plain flop for a scan flop after the floorplan and stitches the
 chains by location after global placement. Chains hold at most 1,000 flops, are balanced within 10% inside each clock, never
 mix clocks and never end on a synchronizer's first stage. ASAP7's scan flop has only an inverted output, so the chains
 invert.

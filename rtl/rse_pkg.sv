@@ -25,7 +25,7 @@ package rse_pkg;
   localparam int DIMS = 4;
 
   localparam int SCAN_BANK = 8;
-  localparam int SCAN_TOP = 12;
+  localparam int SCAN_TOP = 15;
   localparam int SCAN_ALL = SCAN_TOP + BANKS * SCAN_BANK;
 
 endpackage
