@@ -1,0 +1,136 @@
+# Kitimat-RSE build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := place
+
+include flow/common.mk
+
+BANK := rse_bank
+BANK_BUILD := build/$(BANK)
+BANK_FLOW := $(PROJECT_ROOT)/build/bank_flow
+BANK_LOGS := $(BANK_BUILD)/logs
+BANK_REPORTS := $(BANK_BUILD)/reports
+BANK_SCRIPTS := flow/$(BANK)
+BANK_SETTINGS := $(BANK_SCRIPTS)/settings.tcl $(BANK_SCRIPTS)/views.tcl
+
+# The RTL file list is the one that sign-off reads
+BANK_DESIGN := designs/$(BANK).json
+export BANK_RTL ?= $(addprefix $(PROJECT_ROOT)/, \
+  $(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(BANK_DESIGN)))
+export BANK_MACRO_LEF := $(KIT_DIR)/lef/fakeram_256x128.lef
+export BANK_MACRO_LIB := $(KIT_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# The platform overwrites DONT_USE_CELLS, so the whole list goes on the command line.
+# DFFHQx4 has no scan twin.
+BANK_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+BANK_ORFS = $(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/$(BANK_SCRIPTS)/config.mk \
+  WORK_HOME=$(BANK_FLOW) DONT_USE_CELLS="$(BANK_DONT_USE)"
+BANK_RESULTS := $(BANK_FLOW)/results/asap7/$(BANK)/base
+
+# Run one openroad stage: script, input database, output database
+define bank_stage
+	@mkdir -p $(BANK_LOGS) $(BANK_REPORTS)
+	@echo "== $(BANK) $(notdir $(basename $(1)))"
+	@start=$$(date +%s); \
+	BANK_IN=$(2) BANK_OUT=$@.partial BANK_REPORTS=$(BANK_REPORTS) \
+	  $(OPENROAD_RUN) $(1) 2>&1 | tee $(BANK_LOGS)/$(notdir $(basename $@)).log; \
+	echo "$(notdir $@): $$(( $$(date +%s) - start )) s" | tee -a $(BANK_LOGS)/runtime.txt
+	@mv $@.partial $@
+endef
+
+# Synthesis
+$(BANK_BUILD)/1_synth.inputs: FORCE $(BANK_RTL) $(BANK_SCRIPTS)/config.mk constraints/$(BANK)/func.sdc
+	$(call content_stamp,$(filter-out FORCE,$^),$(BANK_DONT_USE))
+
+$(BANK_BUILD)/1_synth.v: $(BANK_BUILD)/1_synth.inputs
+	@mkdir -p $(BANK_LOGS)
+	@echo "== $(BANK) synthesis"
+	$(BANK_ORFS) clean_synth >/dev/null
+	@start=$$(date +%s); \
+	$(BANK_ORFS) synth 2>&1 | tee $(BANK_LOGS)/1_synth.log; \
+	echo "1_synth.v: $$(( $$(date +%s) - start )) s" | tee -a $(BANK_LOGS)/runtime.txt
+	cp $(BANK_FLOW)/reports/asap7/$(BANK)/base/synth_stat.txt $(BANK_BUILD)/1_synth.stat
+	cp $(BANK_RESULTS)/1_2_yosys.v $@
+
+# Floorplan, scan flop swap and power grid
+$(BANK_BUILD)/2_1_floorplan.inputs: FORCE $(BANK_BUILD)/1_synth.v $(BANK_SCRIPTS)/floorplan.tcl $(BANK_SETTINGS)
+	$(call content_stamp,$(filter-out FORCE,$^))
+
+$(BANK_BUILD)/2_1_floorplan.odb: $(BANK_BUILD)/2_1_floorplan.inputs
+	$(call bank_stage,$(BANK_SCRIPTS)/floorplan.tcl,$(BANK_BUILD)/1_synth.v)
+
+$(BANK_BUILD)/2_2_scan_swap.inputs: FORCE $(BANK_BUILD)/2_1_floorplan.odb $(BANK_SCRIPTS)/scan_swap.tcl $(BANK_SETTINGS)
+	$(call content_stamp,$(filter-out FORCE,$^))
+
+$(BANK_BUILD)/2_2_scan_swap.odb: $(BANK_BUILD)/2_2_scan_swap.inputs
+	$(call bank_stage,$(BANK_SCRIPTS)/scan_swap.tcl,$(BANK_BUILD)/2_1_floorplan.odb)
+
+$(BANK_BUILD)/2_3_pdn.inputs: FORCE $(BANK_BUILD)/2_2_scan_swap.odb $(BANK_SCRIPTS)/pdn.tcl $(BANK_SETTINGS)
+	$(call content_stamp,$(filter-out FORCE,$^))
+
+$(BANK_BUILD)/2_3_pdn.odb: $(BANK_BUILD)/2_3_pdn.inputs
+	$(call bank_stage,$(BANK_SCRIPTS)/pdn.tcl,$(BANK_BUILD)/2_2_scan_swap.odb)
+
+# Global placement, scan stitching and legalization
+$(BANK_BUILD)/3_1_place_gp.inputs: FORCE $(BANK_BUILD)/2_3_pdn.odb $(BANK_SCRIPTS)/place.tcl $(BANK_SETTINGS) constraints/$(BANK)/func.sdc
+	$(call content_stamp,$(filter-out FORCE,$^))
+
+$(BANK_BUILD)/3_1_place_gp.odb: $(BANK_BUILD)/3_1_place_gp.inputs
+	$(call bank_stage,$(BANK_SCRIPTS)/place.tcl,$(BANK_BUILD)/2_3_pdn.odb)
+
+$(BANK_BUILD)/3_2_scan_stitch.inputs: FORCE $(BANK_BUILD)/3_1_place_gp.odb $(BANK_SCRIPTS)/scan_stitch.tcl $(BANK_SETTINGS)
+	$(call content_stamp,$(filter-out FORCE,$^))
+
+$(BANK_BUILD)/3_2_scan_stitch.odb: $(BANK_BUILD)/3_2_scan_stitch.inputs
+	$(call bank_stage,$(BANK_SCRIPTS)/scan_stitch.tcl,$(BANK_BUILD)/3_1_place_gp.odb)
+
+$(BANK_BUILD)/3_3_place_dp.inputs: FORCE $(BANK_BUILD)/3_2_scan_stitch.odb $(BANK_SCRIPTS)/legalize.tcl $(BANK_SETTINGS) constraints/$(BANK)/func.sdc
+	$(call content_stamp,$(filter-out FORCE,$^))
+
+$(BANK_BUILD)/3_3_place_dp.odb: $(BANK_BUILD)/3_3_place_dp.inputs
+	$(call bank_stage,$(BANK_SCRIPTS)/legalize.tcl,$(BANK_BUILD)/3_2_scan_stitch.odb)
+
+# Placed timing at the slow corner
+$(BANK_BUILD)/3_timing.inputs: FORCE $(BANK_BUILD)/3_3_place_dp.odb $(BANK_SCRIPTS)/report_timing.tcl $(BANK_SETTINGS) constraints/$(BANK)/func.sdc
+	$(call content_stamp,$(filter-out FORCE,$^))
+
+$(BANK_REPORTS)/3_timing.rpt: $(BANK_BUILD)/3_timing.inputs
+	$(call bank_stage,$(BANK_SCRIPTS)/report_timing.tcl,$(BANK_BUILD)/3_3_place_dp.odb)
+
+.PHONY: bank-synth bank-floorplan bank-place bank-timing bank-check bank-check-bad bank-early
+bank-synth: $(BANK_BUILD)/1_synth.v
+bank-floorplan: $(BANK_BUILD)/2_3_pdn.odb
+bank-place: $(BANK_BUILD)/3_3_place_dp.odb
+bank-timing: $(BANK_REPORTS)/3_timing.rpt
+
+bank-check: $(BANK_BUILD)/3_3_place_dp.odb
+	CHECK_DB=$(BANK_BUILD)/3_3_place_dp.odb CHECK_SETTINGS=$(BANK_SCRIPTS)/settings.tcl \
+	  $(OPENROAD_RUN) scripts/check_floorplan.tcl
+
+# Show that the check fails on a bad settings file and on a damaged database
+bank-check-bad: $(BANK_BUILD)/3_3_place_dp.odb
+	@echo "== check with signal routing on M6, expected to fail"
+	! CHECK_DB=$(BANK_BUILD)/3_3_place_dp.odb CHECK_SETTINGS=tests/cases/rse_bank_settings_m6.tcl \
+	  $(OPENROAD_RUN) scripts/check_floorplan.tcl
+	@echo "== check with a macro moved off the east edge, expected to fail"
+	BANK_IN=$(BANK_BUILD)/3_3_place_dp.odb BANK_OUT=$(BANK_FLOW)/macro_moved.odb \
+	  $(OPENROAD_RUN) tests/cases/rse_bank_macro_moved.tcl
+	! CHECK_DB=$(BANK_FLOW)/macro_moved.odb CHECK_SETTINGS=$(BANK_SCRIPTS)/settings.tcl \
+	  $(OPENROAD_RUN) scripts/check_floorplan.tcl
+	@echo "check failed on both bad inputs as expected"
+
+bank-early: $(BANK_BUILD)/3_3_place_dp.odb
+	signoff run -j $(NUM_CORES) signoff/$(BANK).toml --early $(BANK_BUILD)/3_3_place_dp.odb --out build/signoff_early_bank
+
+# Both levels
+# The top level adds its own targets as prerequisites of these.
+.PHONY: synth floorplan place timing check early
+synth: bank-synth
+floorplan: bank-floorplan
+place: bank-place
+timing: bank-timing
+check: bank-check
+early: bank-early
+
+-include flow/kitimat_rse.mk

@@ -1,0 +1,173 @@
+# rse_bank floorplan
+
+source $::env(PROJECT_ROOT)/flow/rse_bank/settings.tcl
+
+# Read the kit and the netlist
+read_lef $::env(KIT_TECH_LEF)
+foreach lef $::env(KIT_CELL_LEFS) {
+  read_lef $lef
+}
+read_lef $::env(BANK_MACRO_LEF)
+source $::env(PROJECT_ROOT)/flow/rse_bank/views.tcl
+read_verilog $::env(BANK_IN)
+link_design rse_bank
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Size the outline
+# The core spans the full width, so the macros stand flush with the west and
+# east edges. It is one row short of the die at the south and north, because
+# pdngen cannot place a via on a rail that lies on the die edge.
+set core_top [expr {$die_height - $core_inset_y}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 $core_inset_y $die_width $core_top]
+source $::env(KIT_MAKE_TRACKS)
+
+# Place the line memories
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $macro_master} {
+    lappend macros $inst
+  }
+}
+if {[llength $macros] != 4} {
+  error "expected 4 $macro_master instances, found [llength $macros]"
+}
+set macro_width [expr {[[[lindex $macros 0] getMaster] getWidth] / double($dbu)}]
+set macro_height [expr {[[[lindex $macros 0] getMaster] getHeight] / double($dbu)}]
+dict for {beat slot} $macro_slots {
+  lassign $slot column row orient
+  set matches [lsearch -all -inline -regexp [lmap inst $macros {$inst getName}] "(^|\[./\])u_ram${beat}(\[./\]|$)"]
+  if {[llength $matches] != 1} {
+    error "beat $beat: expected one macro under u_ram$beat, found '$matches'"
+  }
+  set name [lindex $matches 0]
+  set x [expr {$column eq "west" ? 0.0 : $die_width - $macro_width}]
+  set y [expr {$core_inset_y + ($row eq "south" ? 0.0 : $macro_height)}]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+  puts "macro u_ram$beat: $name at ($x, $y) $orient"
+}
+
+# Cut rows around the macros and insert taps
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Place the wide data pins on the north edge
+# Group j holds beat_data byte j followed by line_data bytes 4j to 4j+3, so
+# both buses run west to east in the byte-lane order of the top.
+set north {}
+for {set group 0} {$group < 16} {incr group} {
+  for {set bit 0} {$bit < 8} {incr bit} {
+    lappend north "beat_data\[[expr {8 * $group + $bit}]\]"
+  }
+  for {set bit 0} {$bit < 32} {incr bit} {
+    lappend north "line_data\[[expr {32 * $group + $bit}]\]"
+  }
+  if {$group == 7} {
+    lappend north {*}$pins_centre
+  }
+}
+
+# Keep the pins off the tracks of the M5 straps
+# A pin in line with a strap could be reached only around the strap's end.
+set strap_width [dict get $strap_m5 -width]
+set strap_step [expr {$strap_width + [dict get $strap_m5 -spacing]}]
+set strap_pitch [dict get $strap_m5 -pitch]
+set clearance [expr {0.04 + 0.012}]
+set usable {}
+foreach track [[$block findTrackGrid [[ord::get_db_tech] findLayer $pin_layer_north]] getGridX] {
+  set x [expr {$track / double($dbu)}]
+  if {$x < 1.0 || $x > $die_width - 1.0} {
+    continue
+  }
+  set phase [expr {fmod($x - [dict get $strap_m5 -offset], $strap_pitch)}]
+  set free 1
+  foreach edge [list 0.0 $strap_step $strap_pitch] {
+    if {$phase > $edge - $clearance && $phase < $edge + $strap_width + $clearance} {
+      set free 0
+    }
+  }
+  if {$free} {
+    lappend usable $x
+  }
+}
+
+# Spread the pins evenly over the free tracks
+set step [expr {double([llength $usable] - 1) / ([llength $north] - 1)}]
+set pin_length 0.2
+set index 0
+foreach pin $north {
+  set x [lindex $usable [expr {int(round($index * $step))}]]
+  place_pin -pin_name $pin -layer $pin_layer_north -location [list $x [expr {$die_height - $pin_length / 2}]] \
+    -pin_size [list 0.024 $pin_length]
+  incr index
+}
+puts "placed [llength $north] pins on the north edge"
+
+# Place the narrow pins on the sides next to the port band
+set reach_low [expr {$die_height - $pin_side_reach}]
+set_io_pin_constraint -pin_names $pins_west -region "left:$reach_low-$die_height"
+set_io_pin_constraint -pin_names $pins_east -region "right:$reach_low-$die_height"
+place_pins -hor_layers $pin_layer_side -ver_layers $pin_layer_north -min_distance 2 -min_distance_in_tracks
+
+# Gather the port registers and the egress line buffer into the north band
+# The band is rounded to whole rows. Global placement keeps its members inside.
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set band_low [expr {$core_top - ceil($band_height / $row_height - 1e-6) * $row_height}]
+
+# Find the registers next to the ports
+set band_members {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getName] in {clk scan_en test_mode}} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      lappend band_members $inst
+    } elseif {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal]} {
+      # Walk back through the output inverter or buffer to the register
+      foreach input [$inst getITerms] {
+        if {![$input isInputSignal]} {
+          continue
+        }
+        set driver_net [$input getNet]
+        if {$driver_net eq "NULL"} {
+          continue
+        }
+        foreach driver [$driver_net getITerms] {
+          if {[$driver isOutputSignal] && [regexp {^(DFF|SDF)} [[[$driver getInst] getMaster] getName]]} {
+            lappend band_members [$driver getInst]
+          }
+        }
+      }
+    }
+  }
+}
+
+# Add the registers of the egress line buffer
+foreach inst [$block getInsts] {
+  foreach pattern $band_patterns {
+    if {[string match $pattern [$inst getName]] && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      lappend band_members $inst
+      break
+    }
+  }
+}
+set band_members [lsort -unique $band_members]
+
+# Create the band region
+set region [odb::dbRegion_create $block port_band]
+odb::dbBox_create $region 0 [expr {int(round($band_low * $dbu))}] [expr {int(round($die_width * $dbu))}] \
+  [expr {int(round($core_top * $dbu))}]
+set group [odb::dbGroup_create $region port_band]
+foreach inst $band_members {
+  $group addInst $inst
+}
+puts "port band: [llength $band_members] registers above y = $band_low um"
+
+write_db $::env(BANK_OUT)

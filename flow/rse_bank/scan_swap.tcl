@@ -1,0 +1,44 @@
+# rse_bank scan flop swap
+
+source $::env(PROJECT_ROOT)/flow/rse_bank/settings.tcl
+
+read_db $::env(BANK_IN)
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# Find the scan enable net
+set scan_enable [[$block findBTerm scan_en] getNet]
+
+# Replace every plain flop by its scan twin of the same drive and threshold
+# The twin has more pins, which swapMaster refuses, so a new instance takes
+# the name, the nets and the port band group of the old one.
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(DFF[A-Z]*x\d+)_(ASAP7_75t_\w+)$} $master -> plain flavor]} {
+    continue
+  }
+  if {![dict exists $scan_flop_map $plain]} {
+    error "[$inst getName]: $master has no scan twin"
+  }
+  set twin [$db findMaster "[dict get $scan_flop_map $plain]_$flavor"]
+  set name [$inst getName]
+  set group [$inst getGroup]
+  $inst rename "${name}_plain"
+  set scan [odb::dbInst_create $block $twin $name]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      [$scan findITerm [[$iterm getMTerm] getName]] connect $net
+    }
+  }
+  if {$group ne "NULL"} {
+    $group addInst $scan
+  }
+  odb::dbInst_destroy $inst
+  [$scan findITerm SE] connect $scan_enable
+  incr swapped
+}
+puts "swapped $swapped flops for scan flops"
+
+write_db $::env(BANK_OUT)
