@@ -134,3 +134,34 @@ check: bank-check
 early: bank-early
 
 -include flow/kitimat_rse.mk
+
+# Continuous integration
+# The function checks and the flow run side by side: make -j2 ci.
+CI_OUT := build/ci
+SIGNOFF_CI_CHECKS := lock,design,bench,mutants
+
+.PHONY: ci ci-model ci-function ci-flow ci-bank-function ci-top-function ci-top-early
+ci:
+	$(MAKE) --no-print-directory ci-model
+	$(MAKE) --no-print-directory -j2 ci-function ci-flow
+	@echo "ci: every check passed"
+
+ci-model:
+	@echo "== reference model tests"
+	/usr/bin/python3 -m pytest -q tests
+
+ci-function: ci-bank-function ci-top-function
+
+ci-bank-function:
+	@echo "== rse_bank: $(SIGNOFF_CI_CHECKS)"
+	signoff run -j 4 signoff/$(BANK).toml --only $(SIGNOFF_CI_CHECKS) --out $(CI_OUT)/$(BANK)
+
+ci-top-function: ci-bank-function
+	@echo "== kitimat_rse: $(SIGNOFF_CI_CHECKS)"
+	signoff run -j 4 signoff/kitimat_rse.toml --only $(SIGNOFF_CI_CHECKS) --out $(CI_OUT)/kitimat_rse
+
+ci-flow: bank-place bank-timing bank-check bank-check-bad bank-early ci-top-early
+
+ci-top-early: $(TOP_BUILD)/1_synth.v
+	@echo "== kitimat_rse: early sign-off of the synthesized netlist"
+	signoff run -j $(NUM_CORES) signoff/kitimat_rse.toml --early $(TOP_BUILD)/1_synth.v --out $(CI_OUT)/kitimat_rse_early

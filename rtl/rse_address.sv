@@ -29,6 +29,9 @@ module rse_address
   output logic                           drop_range
 );
 
+  localparam int FMT_BIT = TILE_W;
+  localparam int RANKS_LSB = TILE_W + 1;
+  localparam int BASE_LSB = RANKS_LSB + RANKS_W;
   localparam int PRODUCT_ROWS = DIMS * LINE_W + 1;
   localparam int SPLIT_ROWS = 9;
 
@@ -74,7 +77,7 @@ module rse_address
     assign match[entry] = entry_valid[entry] & (entry_tile[entry] == lk_tile);
   end
 
-  // Stage 1: match vector
+  // Stage 1 match register
   always_ff @(posedge clk) begin
     if (!core_rst_n || flush) begin
       s1_valid <= 1'b0;
@@ -89,7 +92,7 @@ module rse_address
     s1_coord <= lk_coord;
   end
 
-  // Encode the match; tile IDs are unique among valid entries
+  // Encode the match by OR, since tile IDs are unique among valid entries.
   always_comb begin
     lookup_tag = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -105,7 +108,7 @@ module rse_address
   assign table_read = s1_valid & lookup_hit;
   assign table_tag = lookup_tag;
 
-  // Stage 2: descriptor words
+  // Stage 2 registers
   always_ff @(posedge clk) begin
     if (!core_rst_n || flush) begin
       s2_valid <= 1'b0;
@@ -121,11 +124,12 @@ module rse_address
     s2_coord <= s1_coord;
   end
 
-  // Gate the words so that a cycle without a read carries zeros
+  // Gate the words with the hit, because a register file returns unknown data after a cycle
+  // without a read.
   assign found = s2_valid & s2_hit;
-  assign base = table_control[33:24] & {LINE_W{found}};
-  assign fmt = table_control[16] & found;
-  assign ranks = table_control[23:17] & {RANKS_W{found}};
+  assign base = table_control[BASE_LSB +: LINE_W] & {LINE_W{found}};
+  assign fmt = table_control[FMT_BIT] & found;
+  assign ranks = table_control[RANKS_LSB +: RANKS_W] & {RANKS_W{found}};
 
   for (genvar dim = 0; dim < DIMS; dim++) begin : g_dim
     assign counts[dim] = table_counts[DIM_W*dim +: DIM_W] & {DIM_W{found}};
@@ -152,7 +156,7 @@ module rse_address
     .rows_out (partial_rows)
   );
 
-  // Stage 3: partial sums
+  // Stage 3 registers
   always_ff @(posedge clk) begin
     if (!core_rst_n || flush) begin
       s3_valid <= 1'b0;
@@ -180,10 +184,10 @@ module rse_address
     .rows_out (final_rows)
   );
 
-  // Add the last two rows; the carry out is the mod 1024 wrap
+  // Add the last two rows, dropping the carry for mod 1024
   assign line = final_rows[0] + final_rows[1];
 
-  // Stage 4: result
+  // Result registers
   always_ff @(posedge clk) begin
     if (!core_rst_n || flush) begin
       map_valid <= 1'b0;

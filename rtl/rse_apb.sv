@@ -45,7 +45,7 @@ module rse_apb
     TARGET_CORE
   } target_t;
 
-  // Stored bits of each DESC register; the others read 0
+  // Stored width of each DESC register
   function automatic int desc_width(input int index);
     case (index)
       1: return CONTROL_W - 32;
@@ -118,7 +118,7 @@ module rse_apb
     endcase
   end
 
-  // Sort the access: answered here, or through the core crossing
+  // Sort the access
   assign access = apb_sel & apb_enable & ~apb_ready;
   assign crossing = (target == TARGET_CORE & ~apb_write) | (target == TARGET_PUSH & apb_write);
   assign local_reply = access & ~crossing & ~(target == TARGET_DESC & apb_write & busy_sync);
@@ -159,7 +159,7 @@ module rse_apb
     end
   end
 
-  // APB reply registers and the request held toward the core
+  // Reply registers and held request
   always_ff @(posedge pclk) begin
     if (!apb_rst_n) begin
       apb_ready <= 1'b0;
@@ -216,7 +216,7 @@ module rse_apb
     assign desc_word[index] = 32'(value_q);
   end
 
-  // Return flags from the core, one synchronizer each
+  // Return flags from the core
   rse_sync #(
     .WIDTH (3)
   ) u_return_sync (
@@ -235,7 +235,8 @@ module rse_apb
   assign start = request_sync & alive & ~busy;
   assign finish = busy & ~answered & (kind_push ? push_done : first_cycle);
 
-  // The core is alive once it has seen the request low after its own reset
+  // Raise alive only once the request is seen low after a reset, so that a request left over
+  // from before the reset is not taken.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       alive <= 1'b0;
@@ -260,7 +261,8 @@ module rse_apb
     end
   end
 
-  // Capture the held request; it follows the holding registers during core reset
+  // Capture the held request. During core reset the capture follows the holding registers, so
+  // that it is never unknown.
   rse_clock_gate u_capture_gate (
     .clk         (clk),
     .enable      (start | ~core_rst_n),
@@ -284,7 +286,7 @@ module rse_apb
   assign push_strides = captured[CONTROL_W+DEST_W+DIMS*DIM_W +: DIMS*DIM_W];
 
   // Keep the answer while a request is open, because a core reset can end the handshake
-  // while the APB side still samples it
+  // while the APB side still samples it.
   rse_clock_gate u_result_gate (
     .clk         (clk),
     .enable      (finish | (~core_rst_n & ~request_sync)),

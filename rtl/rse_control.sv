@@ -114,7 +114,7 @@ module rse_control
   logic                           desc_bist_clear;
   logic [3:0]                     desc_bist_fail;
 
-  // Reset synchronizers, one per domain
+  // Reset synchronizers
   rse_reset_sync u_core_reset (
     .clk       (clk),
     .rst_in_n  (rst_n),
@@ -161,7 +161,7 @@ module rse_control
     .read_value   (read_value)
   );
 
-  // Pushes are taken in ON and OFF, never while BIST owns the register files
+  // Accept pushes in ON and OFF outside BIST
   assign push_allowed = push_window & ~bist_active;
 
   rse_pool u_pool (
@@ -187,6 +187,7 @@ module rse_control
     .load_tag      (load_tag),
     .load_lines    (load_lines),
     .free_mask     (free_mask),
+    .tile_done     (tile_done),
     .table_read    (table_read),
     .table_tag     (table_tag),
     .table_control (table_control),

@@ -64,7 +64,7 @@ module rse_mbist
     .sync_out (start)
   );
 
-  // Elements: up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0
+  // Decode March C- elements 0 to 5 (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0)
   assign two_ops = (element != 3'd0) & (element != 3'd5);
   assign descending = (element == 3'd3) | (element == 3'd4);
   assign op_read = (element != 3'd0) & ~second_op;
@@ -116,7 +116,7 @@ module rse_mbist
     end
   end
 
-  // Drive the collars from flops; the descriptor files take the lower 64 addresses
+  // Drive the collars from flops. The descriptor files take part in the lower 64 addresses only.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       stage_bist_mode <= 1'b0;
@@ -144,7 +144,8 @@ module rse_mbist
   assign desc_bist_value = stage_bist_value;
   assign desc_bist_clear = stage_bist_clear;
 
-  // Collect results; done follows fail by a few cycles so that the TAP never sees done first
+  // Collect results. Done rises a few cycles after the last compare, so that the TAP never sees
+  // done ahead of fail.
   always_ff @(posedge clk) begin
     if (!core_rst_n || !start) begin
       top_fail <= 1'b0;

@@ -25,6 +25,7 @@ module rse_pool
   output logic [TAG_W-1:0]               load_tag,
   output logic [LINE_W:0]                load_lines,
   input  logic [ENTRIES-1:0]             free_mask,
+  input  logic                           tile_done,
   input  logic                           table_read,
   input  logic [TAG_W-1:0]               table_tag,
   output logic [63:0]                    table_control,
@@ -117,7 +118,6 @@ module rse_pool
   logic [ENTRIES-1:0]              commit_mask;
   logic [TAG_W:0]                  queued_up;
   logic [TAG_W:0]                  queued_down;
-  logic                            free_any;
   logic                            egl_taken;
   logic [63:0]                     dest_word;
   logic [3:0]                      collar_fail;
@@ -133,11 +133,11 @@ module rse_pool
     assign count_zero[dim] = counts[dim] == '0;
     assign count_many[dim] = |counts[dim][DIM_W-1:1];
 
-    // Clip the stride; any product of 1024 or more already fails the span check
+    // Clip the stride at 1024, because any larger product already fails the span check.
     assign count_less = counts[dim] - 1'b1;
     assign stride_clip = (strides[dim] >= DIM_W'(SPAN_LIMIT)) ? (LINE_W+1)'(SPAN_LIMIT) : strides[dim][LINE_W:0];
 
-    // Pick the count bit one step ahead to keep the select off the adder path
+    // Pick the count bit one step ahead to keep the select off the adder path.
     always_ff @(posedge clk) begin
       if (push_start) begin
         bit_ahead <= count_less[DIM_W-1];
@@ -148,7 +148,7 @@ module rse_pool
 
     assign product_bit[dim] = bit_ahead;
 
-    // Accumulate (count - 1) x stride one count bit per step, most significant first
+    // Accumulate (count - 1) x stride, most significant bit first
     assign product_sum = {product[dim], 1'b0} + ((LINE_W+2)'(stride_clip) & {(LINE_W+2){product_bit[dim]}});
     assign product_next[dim] = (product_sum >= (LINE_W+2)'(SPAN_LIMIT)) ? (LINE_W+1)'(SPAN_LIMIT) : product_sum[LINE_W:0];
 
@@ -162,7 +162,7 @@ module rse_pool
     end
   end
 
-  // Step decode: 16 product steps, then the scan phase counts from 0 again
+  // Decode the step. The scan phase restarts the count after the 16 product steps.
   assign product_step = engine_busy & ~scanning;
   assign scan_step = scanning & ~step[6];
   assign scan_index = step[TAG_W-1:0];
@@ -171,7 +171,7 @@ module rse_pool
   assign lines_step = scan_step & (scan_index < TAG_W'(LINES_STEPS));
   assign decide = scanning & (step == 7'(DECIDE_STEP));
 
-  // Multiply the line count by counts 1 to 3, one bit per step, the bit picked a step ahead
+  // Multiply the line count by counts 1 to 3, one bit per step
   assign lines_dim = 2'(index_ahead[5:4] + 2'd1);
   assign multiplier = counts[lines_dim];
 
@@ -194,7 +194,7 @@ module rse_pool
     end
   end
 
-  // Register the stride order; the strides hold still for the whole push
+  // Register the stride order, which holds for the whole push
   always_ff @(posedge clk) begin
     order <= ordered_before;
   end
@@ -269,7 +269,7 @@ module rse_pool
     end
   end
 
-  // Walk a one-hot pointer over the entries, so the read is an AND-OR with a light select
+  // Walk a one-hot pointer over the entries to keep the select fanout low.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       scan_select <= '0;
@@ -361,7 +361,7 @@ module rse_pool
     end
   end
 
-  // Commit from a flop in the cycle after the decision, so the checks stay off the entry enables
+  // Commit in the cycle after the decision to keep the checks off the entry enables.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       commit <= 1'b0;
@@ -376,7 +376,7 @@ module rse_pool
     end
   end
 
-  // Entry fields, loaded at commit and with zeros during reset
+  // Entry fields, cleared during reset through the load path
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     logic              load;
     logic              entry_clk;
@@ -405,8 +405,8 @@ module rse_pool
     assign commit_mask[entry] = commit & (alloc == TAG_W'(entry));
   end
 
-  // Form both counts ahead of the late free, then select
-  assign free_any = |free_mask;
+  // Count a finished tile out one cycle after its entry is freed, from the registered tile_done,
+  // to keep the wide free logic off this adder.
   assign queued_up = queued + (TAG_W+1)'(commit);
   assign queued_down = queued_up - 1'b1;
 
@@ -417,7 +417,7 @@ module rse_pool
       queued <= '0;
     end else begin
       entry_valid <= (entry_valid & ~free_mask) | commit_mask;
-      queued <= free_any ? queued_down : queued_up;
+      queued <= tile_done ? queued_down : queued_up;
     end
   end
 
@@ -426,12 +426,12 @@ module rse_pool
   assign load_tag = alloc;
   assign load_lines = lines;
 
-  // Descriptor words, one register file each
+  // Descriptor register files
   rse_regfile_64x64 u_desc_control (
     .clk        (clk),
     .write      (commit),
     .write_addr (alloc),
-    .write_data ({30'd0, push_base, push_ranks, push_fmt, push_tile}),
+    .write_data (64'({push_base, push_ranks, push_fmt, push_tile})),
     .read       (table_read),
     .read_addr  (table_tag),
     .read_data  (table_control),
@@ -448,7 +448,7 @@ module rse_pool
     .clk        (clk),
     .write      (commit),
     .write_addr (alloc),
-    .write_data ({(64-DEST_W)'(0), push_dest}),
+    .write_data (64'(push_dest)),
     .read       (egl_valid),
     .read_addr  (egl_tag),
     .read_data  (dest_word),
@@ -497,7 +497,7 @@ module rse_pool
 
   assign bist_fail = collar_fail;
 
-  // Egress lookup: destination from its file, tile and base from the entry
+  // Egress lookup
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       egl_taken <= 1'b0;

@@ -42,7 +42,7 @@ module rse_power
   logic       bank_reset_released;
   logic       bank_clock_on;
 
-  // Sample the request pin every cycle, reset included, so that the exit from reset sees it
+  // Sample the request pin in every cycle, reset included, so that the exit from reset sees it.
   always_ff @(posedge clk) begin
     off_req <= pm_off_req;
   end
@@ -81,7 +81,7 @@ module rse_power
     endcase
   end
 
-  // Sequence state and its registered controls
+  // Sequence state and controls
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       state <= ST_OFF;

@@ -20,23 +20,28 @@ module rse_status
 
   localparam int COUNTERS = 4;
 
+  logic [TAG_W:0]                  aborted;
   logic [COUNTERS-1:0]             bump;
   logic [COUNTERS-1:0][TAG_W:0]    amount;
   logic [COUNTERS-1:0][31:0]       count;
   logic [31:0]                     status_word;
 
+  // Leave out a tile that finished in the cycle before the abort, because the queued count
+  // drops a cycle late.
+  assign aborted = queued - (TAG_W+1)'(tile_done);
+
   // Events: unknown tile, coordinate range, abort, completion
   assign bump[0] = drop_unknown;
   assign bump[1] = drop_range;
-  assign bump[2] = flush & (queued != '0);
+  assign bump[2] = flush & (aborted != '0);
   assign bump[3] = tile_done;
   assign amount[0] = (TAG_W+1)'(1);
   assign amount[1] = (TAG_W+1)'(1);
-  assign amount[2] = queued;
+  assign amount[2] = aborted;
   assign amount[3] = (TAG_W+1)'(1);
 
-  // Saturating counters, cleared by core reset. Each half has its own adder and the upper
-  // half picks its carried value by select, so no carry runs through all 32 bits.
+  // Saturating counters. Each half has its own adder and the upper half takes the carry by a
+  // select, so that no carry runs through all 32 bits.
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
     logic        counter_clk;
     logic [15:0] low_q;

@@ -57,7 +57,7 @@ module rse_tap
     .sync_out (status)
   );
 
-  // TAP controller: next state for tms high and for tms low
+  // TAP controller
   always_comb begin
     case (state)
       TEST_LOGIC_RESET: begin
@@ -197,7 +197,7 @@ module rse_tap
     end
   end
 
-  // Shift the selected data register from its own length
+  // Shift in at the top of the selected data register
   always_comb begin
     dr_next = {1'b0, dr_shift[31:1]};
     case (ir)
@@ -232,7 +232,7 @@ module rse_tap
     end
   end
 
-  // Force the request low with the raw reset pin, so that BIST cannot start while tck is stopped
+  // Force the request low with the raw reset pin, so that BIST cannot start while tck is stopped.
   assign bist_request = bist_start & trst_n;
 
   // Drive tdo on the falling edge

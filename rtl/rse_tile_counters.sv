@@ -38,7 +38,7 @@ module rse_tile_counters
   // Load zeros during reset through the same path as a new tile
   assign start_lines = load_lines & {(LINE_W+1){core_rst_n}};
 
-  // Lines remaining per entry, each with its own decrement
+  // Lines remaining per entry
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     logic            load;
     logic            count;
@@ -47,7 +47,7 @@ module rse_tile_counters
 
     assign load = (load_valid & (load_tag == TAG_W'(entry))) | ~core_rst_n;
 
-    // Count lines of queued tiles only; an abort wins over the last line
+    // Count lines of queued tiles only. An abort in the same cycle wins over the last line.
     assign count = delivered & (delivered_tag == TAG_W'(entry)) & entry_valid[entry] & ~flush;
 
     rse_clock_gate u_gate (
