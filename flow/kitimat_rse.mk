@@ -1,0 +1,150 @@
+# kitimat_rse top level
+
+TOP := kitimat_rse
+TOP_BUILD := build/$(TOP)
+TOP_FLOW := $(PROJECT_ROOT)/build/top_flow
+TOP_LOGS := $(TOP_BUILD)/logs
+TOP_REPORTS := $(TOP_BUILD)/reports
+TOP_SCRIPTS := flow/$(TOP)
+TOP_SETTINGS := $(TOP_SCRIPTS)/settings.tcl $(TOP_SCRIPTS)/views.tcl
+TOP_SDC := constraints/$(TOP)/func.sdc
+
+export TOP_RTL ?= $(PROJECT_ROOT)/rtl/rse_pkg.sv \
+  $(filter-out %/rse_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+export TOP_MACRO_LEFS := $(KIT_DIR)/lef/fakeregfile_128x64.lef $(KIT_DIR)/lef/fakeregfile_64x64.lef
+export TOP_MACRO_LIBS := $(KIT_LIB_DIR)/fakeregfile_128x64.lib $(KIT_LIB_DIR)/fakeregfile_64x64.lib
+export KIT_TT_LIBS := $(call kit_libs,TT)
+
+# The negative-edge TAP output flop must not map to DFFLQx4 either, which has no scan twin.
+TOP_DONT_USE := $(BANK_DONT_USE) DFFLQx4_ASAP7*
+TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/$(TOP_SCRIPTS)/config.mk \
+  WORK_HOME=$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)"
+TOP_RESULTS := $(TOP_FLOW)/results/asap7/$(TOP)/base
+
+# Partition views come from the partition's latest placed database
+# The database is only hashed here, never named as a prerequisite, so a top
+# target runs on the partition as built and never starts the partition flow.
+BANK_VIEW_SOURCE ?= $(BANK_BUILD)/3_3_place_dp.odb
+BANK_VIEW_CLOCK_TREE ?= 0
+export BANK_VIEW_LEF := $(PROJECT_ROOT)/$(TOP_BUILD)/views/rse_bank.lef
+export BANK_VIEW_SLOW := $(PROJECT_ROOT)/$(TOP_BUILD)/views/rse_bank_slow.lib
+BANK_VIEW_TYPICAL := $(TOP_BUILD)/views/rse_bank_typical.lib
+BANK_VIEW_FAST := $(TOP_BUILD)/views/rse_bank_fast.lib
+
+# Run one openroad stage: script, input, output
+define top_stage
+	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
+	@echo "== $(TOP) $(notdir $(basename $@))"
+	@start=$$(date +%s); \
+	TOP_IN=$(2) TOP_OUT=$@.partial TOP_REPORTS=$(TOP_REPORTS) \
+	  $(OPENROAD_RUN) $(1) 2>&1 | tee $(TOP_LOGS)/$(notdir $(basename $@)).log; \
+	echo "$(notdir $@): $$(( $$(date +%s) - start )) s" | tee -a $(TOP_LOGS)/runtime.txt
+	@mv $@.partial $@
+endef
+
+# Synthesis
+# The partitions are black boxes here, so the top synthesizes without their views.
+$(TOP_BUILD)/1_synth.inputs: FORCE $(TOP_RTL) $(TOP_SCRIPTS)/config.mk $(TOP_SDC)
+	$(call content_stamp,$(filter-out FORCE,$^),$(TOP_DONT_USE))
+
+$(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.inputs
+	@mkdir -p $(TOP_LOGS)
+	@echo "== $(TOP) synthesis"
+	$(TOP_ORFS) clean_synth >/dev/null
+	@start=$$(date +%s); \
+	$(TOP_ORFS) $(TOP_RESULTS)/1_2_yosys.v 2>&1 | tee $(TOP_LOGS)/1_synth.log; \
+	echo "1_synth.v: $$(( $$(date +%s) - start )) s" | tee -a $(TOP_LOGS)/runtime.txt
+	cp $(TOP_FLOW)/reports/asap7/$(TOP)/base/synth_stat.txt $(TOP_BUILD)/1_synth.stat
+	cp $(TOP_RESULTS)/1_2_yosys.v $@
+
+# Partition views
+# Each corner is written in a session of its own.
+$(TOP_BUILD)/views.inputs: FORCE $(TOP_SCRIPTS)/abstract.tcl constraints/$(BANK)/func.sdc
+	$(call content_stamp,$(BANK_VIEW_SOURCE) $(filter-out FORCE,$^),$(BANK_VIEW_CLOCK_TREE))
+
+$(BANK_VIEW_SLOW) $(BANK_VIEW_LEF) &: $(TOP_BUILD)/views.inputs
+	@mkdir -p $(dir $(BANK_VIEW_SLOW))
+	ABSTRACT_LIBS="$(KIT_SS_LIBS)" ABSTRACT_CORNER=slow ABSTRACT_LEF=$(BANK_VIEW_LEF) \
+	  ABSTRACT_CLOCK_TREE=$(BANK_VIEW_CLOCK_TREE) TOP_IN=$(BANK_VIEW_SOURCE) TOP_OUT=$(BANK_VIEW_SLOW) \
+	  $(OPENROAD_RUN) $(TOP_SCRIPTS)/abstract.tcl > $(dir $(BANK_VIEW_SLOW))/slow.log 2>&1
+	@echo "rse_bank slow view and abstract written"
+
+$(BANK_VIEW_TYPICAL): $(TOP_BUILD)/views.inputs
+	@mkdir -p $(dir $@)
+	ABSTRACT_LIBS="$(KIT_TT_LIBS)" ABSTRACT_CORNER=typical ABSTRACT_CLOCK_TREE=$(BANK_VIEW_CLOCK_TREE) \
+	  TOP_IN=$(BANK_VIEW_SOURCE) TOP_OUT=$@ $(OPENROAD_RUN) $(TOP_SCRIPTS)/abstract.tcl > $(dir $@)/typical.log 2>&1
+	@echo "rse_bank typical view written"
+
+$(BANK_VIEW_FAST): $(TOP_BUILD)/views.inputs
+	@mkdir -p $(dir $@)
+	ABSTRACT_LIBS="$(KIT_FF_LIBS)" ABSTRACT_CORNER=fast ABSTRACT_CLOCK_TREE=$(BANK_VIEW_CLOCK_TREE) \
+	  TOP_IN=$(BANK_VIEW_SOURCE) TOP_OUT=$@ $(OPENROAD_RUN) $(TOP_SCRIPTS)/abstract.tcl > $(dir $@)/fast.log 2>&1
+	@echo "rse_bank fast view written"
+
+# Floorplan, scan flop swap and power grid
+$(TOP_BUILD)/2_1_floorplan.inputs: FORCE $(TOP_BUILD)/1_synth.v $(BANK_VIEW_SLOW) $(BANK_VIEW_LEF) \
+  $(TOP_SCRIPTS)/floorplan.tcl $(TOP_SETTINGS)
+	$(call content_stamp,$(filter-out FORCE,$^))
+
+$(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/2_1_floorplan.inputs
+	$(call top_stage,$(TOP_SCRIPTS)/floorplan.tcl,$(TOP_BUILD)/1_synth.v)
+
+$(TOP_BUILD)/2_2_scan_swap.inputs: FORCE $(TOP_BUILD)/2_1_floorplan.odb $(TOP_SCRIPTS)/scan_swap.tcl $(TOP_SETTINGS)
+	$(call content_stamp,$(filter-out FORCE,$^))
+
+$(TOP_BUILD)/2_2_scan_swap.odb: $(TOP_BUILD)/2_2_scan_swap.inputs
+	$(call top_stage,$(TOP_SCRIPTS)/scan_swap.tcl,$(TOP_BUILD)/2_1_floorplan.odb)
+
+$(TOP_BUILD)/2_3_pdn.inputs: FORCE $(TOP_BUILD)/2_2_scan_swap.odb $(TOP_SCRIPTS)/pdn.tcl $(TOP_SETTINGS)
+	$(call content_stamp,$(filter-out FORCE,$^))
+
+$(TOP_BUILD)/2_3_pdn.odb: $(TOP_BUILD)/2_3_pdn.inputs
+	$(call top_stage,$(TOP_SCRIPTS)/pdn.tcl,$(TOP_BUILD)/2_2_scan_swap.odb)
+
+# Bump sites for the IR drop check, and their map
+$(TOP_BUILD)/bumps.toml: $(TOP_BUILD)/2_3_pdn.odb scripts/bump_sites.py $(TOP_SCRIPTS)/settings.tcl
+	@echo "== $(TOP) bump sites"
+	$(OPENROAD) -python -exit -no_init scripts/bump_sites.py $< $@ $(TOP_BUILD)/bump_map.png
+
+# Global placement, scan stitching and legalization
+$(TOP_BUILD)/3_1_place_gp.inputs: FORCE $(TOP_BUILD)/2_3_pdn.odb $(TOP_SCRIPTS)/place.tcl $(TOP_SETTINGS) $(TOP_SDC)
+	$(call content_stamp,$(filter-out FORCE,$^))
+
+$(TOP_BUILD)/3_1_place_gp.odb: $(TOP_BUILD)/3_1_place_gp.inputs
+	$(call top_stage,$(TOP_SCRIPTS)/place.tcl,$(TOP_BUILD)/2_3_pdn.odb)
+
+$(TOP_BUILD)/3_2_scan_stitch.inputs: FORCE $(TOP_BUILD)/3_1_place_gp.odb $(TOP_SCRIPTS)/scan_stitch.tcl $(TOP_SETTINGS)
+	$(call content_stamp,$(filter-out FORCE,$^))
+
+$(TOP_BUILD)/3_2_scan_stitch.odb: $(TOP_BUILD)/3_2_scan_stitch.inputs
+	$(call top_stage,$(TOP_SCRIPTS)/scan_stitch.tcl,$(TOP_BUILD)/3_1_place_gp.odb)
+
+$(TOP_BUILD)/3_3_place_dp.inputs: FORCE $(TOP_BUILD)/3_2_scan_stitch.odb $(TOP_SCRIPTS)/legalize.tcl $(TOP_SETTINGS) $(TOP_SDC)
+	$(call content_stamp,$(filter-out FORCE,$^))
+
+$(TOP_BUILD)/3_3_place_dp.odb: $(TOP_BUILD)/3_3_place_dp.inputs
+	$(call top_stage,$(TOP_SCRIPTS)/legalize.tcl,$(TOP_BUILD)/3_2_scan_stitch.odb)
+
+# Placed timing at the slow corner
+$(TOP_BUILD)/3_timing.inputs: FORCE $(TOP_BUILD)/3_3_place_dp.odb $(TOP_SCRIPTS)/report_timing.tcl $(TOP_SETTINGS) $(TOP_SDC)
+	$(call content_stamp,$(filter-out FORCE,$^))
+
+$(TOP_REPORTS)/3_timing.rpt: $(TOP_BUILD)/3_timing.inputs
+	$(call top_stage,$(TOP_SCRIPTS)/report_timing.tcl,$(TOP_BUILD)/3_3_place_dp.odb)
+
+.PHONY: top-synth top-views top-floorplan top-bumps top-place top-timing top-early
+top-synth: $(TOP_BUILD)/1_synth.v
+top-views: $(BANK_VIEW_SLOW) $(BANK_VIEW_TYPICAL) $(BANK_VIEW_FAST)
+top-floorplan: $(TOP_BUILD)/2_3_pdn.odb
+top-bumps: $(TOP_BUILD)/bumps.toml
+top-place: $(TOP_BUILD)/3_3_place_dp.odb
+top-timing: $(TOP_REPORTS)/3_timing.rpt
+
+top-early: $(TOP_BUILD)/3_3_place_dp.odb
+	signoff run -j $(NUM_CORES) signoff/$(TOP).toml --early $(TOP_BUILD)/3_3_place_dp.odb --out build/signoff_early_top
+
+synth: top-synth
+floorplan: top-floorplan
+place: top-place
+timing: top-timing
+early: top-early

@@ -1,0 +1,72 @@
+# kitimat_rse flow settings
+
+# Outline
+# The die width and height are each 35 um above a multiple of the bump pitch,
+# so the supply and ground bump grids can both start within 25 um of every edge.
+set bump_pitch 50.0
+set bump_pad 20.0
+set bump_edge_reach 25.0
+set channel_min 4.0
+set channel_max 12.0
+set south_channel 4.0
+set strip_min_height 58.0
+set aspect_target 1.4
+
+# Partitions
+set partition_master rse_bank
+set partition_count 4
+
+# Register files
+set staging_master fakeregfile_128x64
+set descriptor_master fakeregfile_64x64
+set macro_halo 2.0
+# Room for cells in front of a pin edge where pairs crowd the row
+set macro_alley 10.0
+
+# Crossbar band
+# The southern band of the strip has no rows and no M6 straps, so M2, M4 and
+# M6 are free there for the beat crossbar and the egress lines.
+set crossbar_band 30.0
+
+# Pins
+set pin_layer_north M5
+set pin_layer_west M4
+set pins_header {
+  in_valid in_ready in_tile[*] in_coord[*] eg_valid eg_ready eg_tile[*] eg_addr[*]
+}
+set pins_west {
+  clk rst_n pm_off_req pm_off_ack pm_idle tile_done tile_done_id[*]
+  pclk preset_n apb_sel apb_enable apb_write apb_addr[*] apb_wdata[*] apb_rdata[*] apb_ready apb_slverr
+  tck trst_n tms tdi tdo scan_en test_mode scan_in[*] scan_out[*]
+}
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25.0
+
+# Power grid
+set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+set strap_m7 {-width 0.544 -spacing 3.056 -pitch 10.8 -offset 1.0}
+set strap_m8 {-width 1.6 -spacing 1.7333 -pitch 10.0 -offset 2.0}
+set strap_m9 {-width 1.6 -spacing 1.7333 -pitch 10.0 -offset 2.0}
+
+# Cells the repair passes leave alone, as the platform bars them to ease congestion
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7*}
+
+# Placement and routing layers
+set min_routing_layer M2
+set min_clock_layer M4
+set max_routing_layer M7
+set place_density 0.68
+
+# Scan
+set scan_flop_map {
+  DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3
+  DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3
+}
+# Chains by clock, in scan port order
+set scan_chains {clk {0 1 2 3 4 5 6 7 8 9 10 11 12} pclk {13} tck {14}}
+set scan_max_length 1000
+set scan_balance_pct 10.0
+set scan_no_end_patterns {*stage1*}
