@@ -34,12 +34,142 @@ model = ["rtl/models/fakeram_256x128.v"]
 
 [[macro]]
 name = "rse_bank"
-lef = "build/rse_bank/views/rse_bank.lef"
+lef = "build/kitimat_rse/views/rse_bank.lef"
 gds = "build/rse_bank/6_final.gds"
-lib = { slow = "build/rse_bank/views/rse_bank_slow.lib", typical = "build/rse_bank/views/rse_bank_typical.lib", fast = "build/rse_bank/views/rse_bank_fast.lib" }
+lib = { slow = "build/kitimat_rse/views/rse_bank_slow.lib", typical = "build/kitimat_rse/views/rse_bank_typical.lib", fast = "build/kitimat_rse/views/rse_bank_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+# Port budgets that the specification leaves to the implementation
+# Scan ports shift on 10 ns clocks; in the functional modes they take the flit budget.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "off"]
+input_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "off"]
+output_ns = [0.0, 0.45]
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 2.5]
+load_ff = 5.0
+
+# JTAG data pins, a quarter of the 10 ns shift period in every mode
+[[timing.port]]
+name = "tms"
+input_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "tdi"
+input_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "tdo"
+output_ns = [0.0, 2.5]
+load_ff = 5.0
+
+# Functional ports during shift keep their functional budgets against the shift clocks
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "eg_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "tile_done*"
+modes = ["shift"]
+output_ns = [0.0, 0.55]
+load_ff = 5.0
+
+[[timing.port]]
+name = "pm_*"
+modes = ["shift"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Clocks, resets and test controls
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "pclk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "tck"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "preset_n"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "trst_n"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_en"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "test_mode"
+driver = "BUFx4_ASAP7_75t_R"
+
+# Resets in shift mode feed only scan flops, so they take the scan ports' budget
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "preset_n"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "trst_n"
+modes = ["shift"]
+input_ns = [0.0, 2.5]

@@ -84,13 +84,6 @@ set_input_delay {*}$jtag -max 10000 [get_ports {scan_in[14]}]
 set_input_delay {*}$jtag -min 0 [get_ports {scan_in[14]}]
 set_output_delay {*}$jtag -max 10000 [get_ports {scan_out[14]}]
 set_output_delay {*}$jtag -min 0 [get_ports {scan_out[14]}]
-# Scan ports carry no data in this mode and the tester drives and samples
-# them only at the 10 ns shift period, so setup gets eight core cycles while
-# hold stays at the launch edge.
-set_multicycle_path 8 -setup -from [get_ports {scan_in[*]}]
-set_multicycle_path 7 -hold -from [get_ports {scan_in[*]}]
-set_multicycle_path 8 -setup -to [get_ports {scan_out[*]}]
-set_multicycle_path 7 -hold -to [get_ports {scan_out[*]}]
 
 # Resets
 set_input_delay {*}$core 0 [get_ports rst_n]

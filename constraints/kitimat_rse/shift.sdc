@@ -57,11 +57,14 @@ set_output_delay {*}$jtag -max 2500 [get_ports {scan_out[14]}]
 set_output_delay {*}$jtag -min 0 [get_ports {scan_out[14]}]
 
 # Resets
-# Every reset synchronizer stage is a scan flop here, so a reset port only
-# needs a delay to keep the port constrained.
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$apb 0 [get_ports preset_n]
-set_input_delay {*}$jtag 0 [get_ports trst_n]
+# Every reset synchronizer stage is a scan flop here, so a reset port takes
+# the scan ports' budget.
+set_input_delay {*}$core -max 2500 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+set_input_delay {*}$apb -max 2500 [get_ports preset_n]
+set_input_delay {*}$apb -min 0 [get_ports preset_n]
+set_input_delay {*}$jtag -max 2500 [get_ports trst_n]
+set_input_delay {*}$jtag -min 0 [get_ports trst_n]
 
 # Functional ports
 # Their registers shift with the chains, so the ports keep the budgets of the

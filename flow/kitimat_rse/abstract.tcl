@@ -32,9 +32,16 @@ if {[info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne ""} {
 } else {
   estimate_parasitics -placement
 }
-if {$::env(ABSTRACT_CLOCK_TREE)} {
-  set_propagated_clock [all_clocks]
+# Build a trial clock tree when the database has none
+# An unbuffered clock net of 5,800 sinks gives the view several nanoseconds of
+# insertion, so a tree is built in this session for the view and not saved.
+if {!$::env(ABSTRACT_CLOCK_TREE)} {
+  set_wire_rc -clock -layer M5
+  clock_tree_synthesis -sink_clustering_enable -root_buf BUFx12f_ASAP7_75t_R \
+    -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+  estimate_parasitics -placement
 }
+set_propagated_clock [all_clocks]
 
 # Drop the partition's derates and source latency
 # The top derates the block's arcs itself, so derates kept here would count twice.
