@@ -300,7 +300,8 @@ The partitions sit on the switched rail. To switch them off, the power manager r
 2. stops starting new flits into the banks and lets those already started finish,
 3. discards the flits waiting in staging and aborts every queued tile (the entries are freed, ABORTED counts them, no
    ``tile_done`` is given, and later flits of those tiles are dropped as unknown),
-4. waits until a line already on ``eg_*`` has been delivered, and discards the lines that have not reached ``eg_*``,
+4. waits until the lines already in the egress output stage have been delivered (at most two: the one on ``eg_*`` and
+   one behind it), and discards the lines that have not reached that stage,
 5. stops the partition clocks, sets the clamps and raises ``pm_off_ack``.
 
 The rail may then be switched off. While ``pm_off_ack`` is high, pushes are accepted and every register can be read. When the
@@ -366,7 +367,8 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register (capture value 010
      - BYPASS
      - 1 bit
 
-BIST runs March C- on every word of the 28 macros at the core clock. Done bits rise when each level has finished and stay
+BIST runs March C- on every word of the 28 macros at the core clock. March C- makes ten accesses per word, so a partition's
+done bit rises no earlier than 2,560 cycles after the start reaches it, and the top's after 1,280. Done bits rise when each level has finished and stay
 high while MBIST_CTRL holds 1. A fail bit is valid once its done bit is high. Writing 0 to MBIST_CTRL clears every done and
 fail bit. BIST overwrites descriptors, staged flits and
 bank lines, so the engine accepts no flit and no push while MBIST_CTRL is 1, and you must apply a core reset before traffic

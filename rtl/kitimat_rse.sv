@@ -80,8 +80,8 @@ module kitimat_rse
   logic [BANKS-1:0]                      bank_rst_n;
   logic [BANKS-1:0]                      bank_clk_en;
   logic                                  isolate;
-  logic                                  clamp_enable;
-  logic                                  clamp_enable_n;
+  logic [BANKS-1:0]                      clamp_enable;
+  logic [BANKS-1:0]                      clamp_enable_n;
 
   logic                                  stage_bist_mode;
   logic                                  stage_bist_write;
@@ -443,9 +443,24 @@ module kitimat_rse
   assign in_ready = ingress_ready & rst_n;
   assign eg_valid = egress_valid & rst_n;
 
-  // Form the clamp enable once. test_mode opens every clamp so that the
-  // partition chains shift while the isolate flop toggles in its own chain.
-  assign clamp_enable = isolate & ~test_mode;
+  // Copy the isolate flop beside each partition's clamps
+  // One flop would drive 2,152 clamps across the die, which takes most of a
+  // cycle. Each copy lags the isolate flop by one cycle, and the power
+  // controller raises pm_off_ack one cycle after isolate to cover it.
+  (* keep *)
+  logic [BANKS-1:0] isolate_copy;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      isolate_copy <= '1;
+    end else begin
+      isolate_copy <= {BANKS{isolate}};
+    end
+  end
+
+  // Form each partition's clamp enable. test_mode opens every clamp so that
+  // the partition chains shift while the isolate flops toggle in their chain.
+  assign clamp_enable = isolate_copy & ~{BANKS{test_mode}};
   assign clamp_enable_n = ~clamp_enable;
 
   // Gate partition clocks and clamp partition outputs
@@ -459,32 +474,32 @@ module kitimat_rse
 
     rse_clamp_or u_hold (
       .data_in  (bank_hold[b]),
-      .isolate  (clamp_enable),
+      .isolate  (clamp_enable[b]),
       .data_out (hold[b])
     );
 
     rse_clamp_and u_line_valid (
       .data_in   (bank_line_valid[b]),
-      .isolate_n (clamp_enable_n),
+      .isolate_n (clamp_enable_n[b]),
       .data_out  (line_valid[b])
     );
 
     rse_clamp_and u_bist_done (
       .data_in   (bank_bist_done_raw[b]),
-      .isolate_n (clamp_enable_n),
+      .isolate_n (clamp_enable_n[b]),
       .data_out  (bank_bist_done[b])
     );
 
     rse_clamp_and u_bist_fail (
       .data_in   (bank_bist_fail_raw[b]),
-      .isolate_n (clamp_enable_n),
+      .isolate_n (clamp_enable_n[b]),
       .data_out  (bank_bist_fail[b])
     );
 
     for (genvar i = 0; i < BANK_LINE_W; i++) begin : index
       rse_clamp_and u_clamp (
         .data_in   (bank_line_index[b][i]),
-        .isolate_n (clamp_enable_n),
+        .isolate_n (clamp_enable_n[b]),
         .data_out  (line_index[b][i])
       );
     end
@@ -492,7 +507,7 @@ module kitimat_rse
     for (genvar i = 0; i < TAG_W; i++) begin : tag
       rse_clamp_and u_clamp (
         .data_in   (bank_line_tag[b][i]),
-        .isolate_n (clamp_enable_n),
+        .isolate_n (clamp_enable_n[b]),
         .data_out  (line_tag[b][i])
       );
     end
@@ -500,7 +515,7 @@ module kitimat_rse
     for (genvar i = 0; i < FLIT_W; i++) begin : data
       rse_clamp_and u_clamp (
         .data_in   (bank_line_data[b][i]),
-        .isolate_n (clamp_enable_n),
+        .isolate_n (clamp_enable_n[b]),
         .data_out  (line_data[b][i])
       );
     end
@@ -508,7 +523,7 @@ module kitimat_rse
     for (genvar j = 0; j < SCAN_BANK; j++) begin : scan
       rse_clamp_and u_clamp (
         .data_in   (bank_scan_out[b][j]),
-        .isolate_n (clamp_enable_n),
+        .isolate_n (clamp_enable_n[b]),
         .data_out  (scan_out[SCAN_TOP+SCAN_BANK*b+j])
       );
     end

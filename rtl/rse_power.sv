@@ -105,7 +105,8 @@ module rse_power
         count <= count + 1'b1;
       end
 
-      pm_off_ack <= (state_next == ST_OFF) | ((state_next == ST_RESTORE) & pm_off_ack);
+      // Acknowledge a cycle after isolate rises, once the clamp copies in the top hold
+      pm_off_ack <= ((state == ST_OFF) & (state_next == ST_OFF)) | ((state_next == ST_RESTORE) & pm_off_ack);
       accept_flits <= (state_next == ST_ON) & ~bist_active;
       stop_pick <= (state_next != ST_ON) | bist_active;
       flush <= (state == ST_DRAIN) & (state_next == ST_ABORT);

@@ -396,4 +396,166 @@ package kitimat_ref_pkg;
 
   endclass
 
+  // Operand pairs for the adder's corners. Values are right-aligned in 32 bits, as in float_math.
+  class float_cases;
+
+    static logic [31:0] first[$];
+    static logic [31:0] second[$];
+
+    static function logic [31:0] pack(logic sign, int exponent, longint unsigned significand, int frac_bits);
+      return (32'(sign) << (8 + frac_bits)) | (32'(exponent) << frac_bits)
+           | 32'(significand & ((64'd1 << frac_bits) - 1));
+    endfunction
+
+    static function longint unsigned draw(longint unsigned limit);
+      longint unsigned value;
+      value = {stimulus::next(), stimulus::next()};
+      return value % limit;
+    endfunction
+
+    // Keep each pair twice, reversed and negated the second time, so that either magnitude
+    // reaches either adder input whichever contribution the router sends first
+    static function void keep(logic [31:0] a, logic [31:0] b, int frac_bits);
+      logic [31:0] sign;
+      sign = 32'd1 << (8 + frac_bits);
+      first.push_back(a);
+      second.push_back(b);
+      first.push_back(b ^ sign);
+      second.push_back(a ^ sign);
+    endfunction
+
+    // Cancel operands of equal exponents, then of exponents one apart, for every leading-zero count
+    static function void cancellation(int frac_bits);
+      longint unsigned hidden;
+      longint unsigned difference;
+      longint unsigned lesser;
+      longint unsigned greater;
+      longint unsigned lowest;
+      longint unsigned highest;
+      int top;
+      int exponent;
+      hidden = 64'd1 << frac_bits;
+
+      for (int lead = 2; lead <= frac_bits + 1; lead++) begin
+        top = frac_bits + 1 - lead;
+        difference = (64'd1 << top) | draw(64'd1 << top);
+        lesser = hidden + draw(hidden - difference);
+        exponent = 64 + int'(draw(64));
+        keep(pack(1'b0, exponent, lesser + difference, frac_bits), pack(1'b1, exponent, lesser, frac_bits), frac_bits);
+      end
+
+      for (int lead = 2; lead <= frac_bits + 2; lead++) begin
+        top = frac_bits + 2 - lead;
+        difference = (64'd1 << top) | draw(64'd1 << top);
+        lowest = (hidden + difference + 1) / 2;
+        if (lowest < hidden)
+          lowest = hidden;
+        highest = hidden + (difference + 1) / 2 - 1;
+        greater = lowest + draw(highest - lowest + 1);
+        exponent = 64 + int'(draw(64));
+        keep(pack(1'b0, exponent + 1, greater, frac_bits), pack(1'b1, exponent, 2 * greater - difference, frac_bits),
+             frac_bits);
+      end
+
+      // Add with and without a carry out
+      for (int i = 0; i < 4; i++) begin
+        exponent = 64 + int'(draw(64));
+        keep(pack(1'b0, exponent, draw(hidden), frac_bits), pack(1'b0, exponent - i, draw(hidden), frac_bits),
+             frac_bits);
+      end
+    endfunction
+
+    // Cancel near the bottom of the exponent range, where the exponent floor limits the shift. The
+    // difference ends one place below the floor (subnormal result) or on it (smallest normals).
+    static function void exponent_floor(int frac_bits);
+      longint unsigned hidden;
+      longint unsigned difference;
+      longint unsigned lesser;
+      longint unsigned greater;
+      int top;
+      hidden = 64'd1 << frac_bits;
+
+      for (int exponent = 1; exponent <= frac_bits + 1; exponent++)
+        for (int side = 0; side < 2; side++) begin
+          top = frac_bits - exponent + side;
+          if (top >= 0 && top < frac_bits) begin
+            difference = (64'd1 << top) | draw(64'd1 << top);
+            lesser = hidden + draw(hidden - difference);
+            keep(pack(1'b0, exponent, lesser + difference, frac_bits), pack(1'b1, exponent, lesser, frac_bits),
+                 frac_bits);
+          end
+        end
+
+      // Subnormal operands
+      for (int i = 0; i < 4; i++) begin
+        greater = 1 + draw(hidden - 1);
+        lesser = draw(greater);
+        keep(pack(1'b0, 0, greater, frac_bits), pack(1'b1, 0, lesser, frac_bits), frac_bits);
+      end
+    endfunction
+
+    // Round up into the next binade from a significand of all ones, by a tie and by more than half an
+    // ulp, and round back to a power of two after subtracting a value below a quarter ulp
+    static function void rounding_carry(int frac_bits);
+      longint unsigned hidden;
+      int exponents[5];
+      int tiny;
+      hidden = 64'd1 << frac_bits;
+      exponents = '{frac_bits + 2, 64, 127, 200, 253};
+
+      foreach (exponents[i]) begin
+        tiny = exponents[i] - frac_bits - 3 - i % 3;
+        if (tiny < 0)
+          tiny = 0;
+        keep(pack(1'b0, exponents[i], hidden - 1, frac_bits), pack(1'b0, exponents[i] - frac_bits - 1, 0, frac_bits),
+             frac_bits);
+        keep(pack(1'b0, exponents[i], hidden - 1, frac_bits),
+             pack(1'b0, exponents[i] - frac_bits - 1, 1 + draw(hidden - 1), frac_bits), frac_bits);
+        keep(pack(1'b0, exponents[i], 0, frac_bits), pack(1'b1, tiny, draw(hidden), frac_bits), frac_bits);
+      end
+
+      // Overflow by rounding, and the largest subnormal rounding into the smallest normal
+      keep(pack(1'b0, 254, hidden - 1, frac_bits), pack(1'b0, 254 - frac_bits - 1, 0, frac_bits), frac_bits);
+      keep(pack(1'b0, 0, hidden - 1, frac_bits), pack(1'b0, 0, 1, frac_bits), frac_bits);
+    endfunction
+
+    // Shift an operand with a given number of trailing zeros by one to a few places more than that.
+    // Above its lowest set bit the guard bit is set and the bit below it cleared, so that rounding
+    // turns on the sticky bit.
+    static function void alignment_sticky(int frac_bits, int extra_shifts);
+      longint unsigned hidden;
+      longint unsigned lesser;
+      int exponent;
+      hidden = 64'd1 << frac_bits;
+
+      for (int trailing = 0; trailing <= frac_bits; trailing++)
+        for (int shift = trailing + 1; shift <= trailing + extra_shifts; shift++) begin
+          lesser = hidden | (64'd1 << trailing) | (draw(hidden) & ~((64'd2 << trailing) - 1));
+          if (shift - 1 > trailing && shift - 1 < frac_bits)
+            lesser = lesser | (64'd1 << (shift - 1));
+          if (shift - 2 > trailing && shift - 2 < frac_bits)
+            lesser = lesser & ~(64'd1 << (shift - 2));
+          exponent = 40 + int'(draw(100));
+          keep(pack(1'b0, exponent + shift, 0, frac_bits), pack(1'b1, exponent, lesser, frac_bits), frac_bits);
+          keep(pack(1'b0, exponent + shift, 2, frac_bits), pack(1'b0, exponent, lesser, frac_bits), frac_bits);
+        end
+
+      // A zero operand never sets the sticky bit
+      for (int shift = 3; shift < 6; shift++)
+        keep(pack(1'b0, shift + 1, draw(hidden), frac_bits), pack(1'b1, 0, 0, frac_bits), frac_bits);
+    endfunction
+
+    static function void build(logic fmt);
+      int frac_bits;
+      frac_bits = fmt ? 7 : 23;
+      first.delete();
+      second.delete();
+      cancellation(frac_bits);
+      exponent_floor(frac_bits);
+      rounding_carry(frac_bits);
+      alignment_sticky(frac_bits, fmt ? 4 : 3);
+    endfunction
+
+  endclass
+
 endpackage

@@ -44,6 +44,23 @@ module kitimat_rse_tb;
   localparam int WINDOW_START = 1500;
   localparam int WINDOW_CYCLES = 12000;
 
+  // March C- makes ten accesses to each of a bank macro's 256 words, one per cycle
+  localparam int BANK_MARCH_CYCLES = 2560;
+
+  // Strided tiles (counts 0 to 3, strides 0 to 3, base) whose offset sums carry through every bit
+  localparam int STRIDED_TILES = 9;
+  localparam int STRIDED[STRIDED_TILES][9] = '{
+    '{33, 1, 1, 1, 31, 0, 0, 0, 161},
+    '{1, 1, 9, 8, 0, 0, 11, 91, 1014},
+    '{1, 1, 55, 1, 0, 0, 15, 0, 9},
+    '{1, 26, 1, 1, 0, 31, 0, 0, 363},
+    '{1, 1, 1, 65, 0, 0, 0, 15, 184},
+    '{1, 10, 4, 2, 0, 51, 15, 510, 371},
+    '{8, 5, 1, 1, 118, 21, 0, 0, 157},
+    '{1, 1, 16, 1, 0, 0, 63, 0, 158},
+    '{1, 1, 1, 9, 0, 0, 0, 127, 586}
+  };
+
   localparam logic [15:0] UNKNOWN_TILE = 16'hF000;
 
   typedef enum logic [2:0] {
@@ -242,8 +259,8 @@ module kitimat_rse_tb;
   logic tap_pending = 1'b0;
   logic tap_job_instruction = 1'b0;
   int tap_job_length = 0;
-  logic [31:0] tap_job_data_in = '0;
-  logic [31:0] tap_job_data_out = '0;
+  logic [63:0] tap_job_data_in = '0;
+  logic [63:0] tap_job_data_out = '0;
   logic background_on = 1'b0;
   int background_reads = 0;
 
@@ -771,6 +788,26 @@ module kitimat_rse_tb;
     source_flits[source].push_back(flit);
   endfunction
 
+  // Queue a 2-rank tile of operand pairs. Line 4g + j holds pair 4g + k in every value of beat k, so
+  // that each pair meets every lane of every bank.
+  function automatic void queue_pairs(descriptor_t desc, logic [31:0] first[$], logic [31:0] second[$]);
+    flit_t flit;
+    logic [31:0] value;
+    int pair;
+    for (int line = 0; line < int'(desc.count[0]); line++)
+      for (int rank = 0; rank < 2; rank++) begin
+        flit.tile = desc.tile;
+        flit.coord = 64'(line);
+        for (int beat = 0; beat < 4; beat++) begin
+          pair = (line / 4 * 4 + beat) % first.size();
+          value = rank == 0 ? first[pair] : second[pair];
+          for (int word = 0; word < 4; word++)
+            flit.data[128*beat + 32*word +: 32] = desc.fmt ? {value[15:0], value[15:0]} : value;
+        end
+        source_flits[rank].push_back(flit);
+      end
+  endfunction
+
   // APB master. Requests from every thread are served here one at a time, so the
   // transfer sequence is compiled once.
   always begin : apb_master
@@ -1096,8 +1133,8 @@ module kitimat_rse_tb;
     tap_pending = 1'b0;
   end
 
-  task automatic tap_shift(input logic instruction, input int length, input logic [31:0] data_in,
-                           output logic [31:0] data_out);
+  task automatic tap_shift(input logic instruction, input int length, input logic [63:0] data_in,
+                           output logic [63:0] data_out);
     tap_job_instruction = instruction;
     tap_job_length = length;
     tap_job_data_in = data_in;
@@ -1107,25 +1144,31 @@ module kitimat_rse_tb;
   endtask
 
   task automatic tap_instruction(input logic [3:0] instruction);
-    logic [31:0] captured;
-    tap_shift(1'b1, 4, 32'(instruction), captured);
+    logic [63:0] captured;
+    tap_shift(1'b1, 4, 64'(instruction), captured);
     if (captured[3:0] !== IR_CAPTURE)
       fail($sformatf("IR capture shifted out %b, expected %b", captured[3:0], IR_CAPTURE));
   endtask
 
-  task automatic expect_idcode(input string when);
-    logic [31:0] value;
-    tap_shift(1'b0, 32, 32'hFFFF_FFFF, value);
-    if (value !== IDCODE_VALUE)
-      fail($sformatf("IDCODE %s reads %h, expected %h", when, value, IDCODE_VALUE));
+  // Read IDCODE, and with extra bits check that TDI comes out after the 32 bits of the register
+  task automatic expect_idcode(input string when, input int extra = 0);
+    logic [63:0] pattern;
+    logic [63:0] value;
+    pattern = 64'hFFFF_FFFF_FFFF_FF5A;
+    tap_shift(1'b0, 32 + extra, pattern, value);
+    if (value[31:0] !== IDCODE_VALUE)
+      fail($sformatf("IDCODE %s reads %h, expected %h", when, value[31:0], IDCODE_VALUE));
+    else if (extra > 0 && (value >> 32) !== (pattern & ((64'd1 << extra) - 1)))
+      fail($sformatf("IDCODE %s: the %0d bits after the register gave %h, expected %h", when, extra, value >> 32,
+                     pattern & ((64'd1 << extra) - 1)));
     else
-      note($sformatf("IDCODE %s reads %h", when, value));
+      note($sformatf("IDCODE %s reads %h", when, value[31:0]));
   endtask
 
   task automatic expect_bypass(input string name);
-    logic [31:0] pattern;
-    logic [31:0] value;
-    pattern = 32'h0000_0E35;
+    logic [63:0] pattern;
+    logic [63:0] value;
+    pattern = 64'h0000_0E35;
     tap_shift(1'b0, 12, pattern, value);
     if (value[11:0] !== {pattern[10:0], 1'b0})
       fail($sformatf("%s: 12 bits through the bypass register gave %h, expected %h", name, value[11:0],
@@ -1133,15 +1176,15 @@ module kitimat_rse_tb;
   endtask
 
   task automatic read_bist_status(output logic [9:0] status);
-    logic [31:0] value;
+    logic [63:0] value;
     tap_shift(1'b0, 10, '0, value);
     status = value[9:0];
   endtask
 
   task automatic write_bist_start(input logic start);
-    logic [31:0] ignored;
+    logic [63:0] ignored;
     tap_instruction(IR_MBIST_CTRL);
-    tap_shift(1'b0, 1, 32'(start), ignored);
+    tap_shift(1'b0, 1, 64'(start), ignored);
   endtask
 
   task automatic wait_bist_running(input logic running);
@@ -1329,6 +1372,15 @@ module kitimat_rse_tb;
     plan.push_back(desc);
     queue_tile(desc, 0, STYLE_ORDER);
 
+    note("bf16: operand pairs for cancellation, the exponent floor, rounding carries and the sticky bit");
+    for (int fmt = 0; fmt < 2; fmt++) begin
+      float_cases::build(1'(fmt));
+      desc = make_descriptor(2, 1'(fmt), (float_cases::first.size() + 3) / 4 * 4, 1, 1, 1, 1, 0, 0, 0);
+      plan.push_back(desc);
+      queue_pairs(desc, float_cases::first, float_cases::second);
+      note($sformatf("bf16: %0d %s pairs", float_cases::first.size(), fmt ? "BF16" : "FP32"));
+    end
+
     eg_mode = 1;
     start_plan();
     router_on = 1'b1;
@@ -1403,10 +1455,11 @@ module kitimat_rse_tb;
     descriptor_t desc;
     logic [15:0] last_tile;
 
+    // Offer more last contributions than staging holds, so that every slot up to the in_ready margin is used
     note("backpressure: 1-rank tile, last contributions to every bank with eg_ready low");
     engine_accepting = 1'b1;
     eg_mode = 0;
-    desc = make_descriptor(1, 1'b0, 64, 1, 1, 1, 1, 0, 0, 0);
+    desc = make_descriptor(1, 1'b0, 160, 1, 1, 1, 1, 0, 0, 0);
     desc.base = 10'(0);
     push_expect(desc, PUSH_OK);
     queue_tile(desc, 0, STYLE_PLAIN);
@@ -1414,7 +1467,7 @@ module kitimat_rse_tb;
     wait_cycles(600);
     if (!eg_valid)
       fail("no line presented after 600 cycles of last contributions");
-    note($sformatf("backpressure: %0d of 64 flits taken with eg_ready low", accepted_total));
+    note($sformatf("backpressure: %0d of 160 flits taken with eg_ready low", accepted_total));
     eg_mode = 2;
     eg_percent = 30;
     wait_all_done(20000);
@@ -1888,6 +1941,7 @@ module kitimat_rse_tb;
     int drained;
     int waited;
     longint release_cycle;
+    longint delivered_before;
 
     note("power: FP32 traffic with APB reads in the background");
     eg_mode = 1;
@@ -1940,7 +1994,12 @@ module kitimat_rse_tb;
     if (pm_off_ack)
       fail("pm_off_ack rose while a line was held on the egress port");
     abort_expected = 1'b1;
+
+    // Let the drain of 32 cycles end before eg_ready rises
+    while (pm_request_edges < 64)
+      wait_cycles(1);
     eg_mode = 1;
+    delivered_before = delivered_total;
     waited = 0;
     while (!pm_off_ack && waited < 5000) begin
       wait_cycles(1);
@@ -1948,6 +2007,11 @@ module kitimat_rse_tb;
     end
     if (!pm_off_ack)
       fail("pm_off_ack did not rise");
+
+    // Allow only the held line and the one in the egress skid buffer to leave after the abort
+    if (delivered_total - delivered_before > 2)
+      fail($sformatf("%0d lines left the egress port after the abort, at most 2 expected",
+                     delivered_total - delivered_before));
     model_abort();
     note($sformatf("power: off, %0d of %0d tiles aborted, %0d flits left at the router", expected_aborted, drained,
                    flits_waiting()));
@@ -2001,40 +2065,85 @@ module kitimat_rse_tb;
     check_status(1'b1, 1'b0, 1'b0);
   endtask
 
+  // Push the strided tiles one at a time, since each spans most of the buffer
+  task automatic run_strided_tiles();
+    descriptor_t desc;
+    for (int i = 0; i < STRIDED_TILES; i++) begin
+      desc = make_descriptor(2, 1'b0, STRIDED[i][0], STRIDED[i][1], STRIDED[i][2], STRIDED[i][3],
+                             STRIDED[i][4], STRIDED[i][5], STRIDED[i][6], STRIDED[i][7]);
+      desc.base = 10'(STRIDED[i][8]);
+      push_expect(desc, PUSH_OK);
+      queue_tile(desc, 0, STYLE_PLAIN);
+      wait_all_done(5000);
+    end
+  endtask
+
   // TAP, memory BIST, then traffic after a core reset
   task automatic run_jtag();
     logic [9:0] status;
+    real start_ns;
+    real done_ns[4];
     int tries;
 
-    note("jtag: IDCODE, BYPASS and unused instructions");
-    wait (trst_n);
-    tap_reset_to_idle();
-    expect_idcode("after reset");
-    tap_instruction(IR_BYPASS);
-    expect_bypass("BYPASS");
-    tap_instruction(IR_UNUSED);
-    expect_bypass("unused instruction");
-    tap_instruction(IR_IDCODE);
-    expect_idcode("selected");
+    note("jtag: IDCODE, BYPASS and unused instructions while strided tiles run");
+    eg_mode = 1;
+    router_on = 1'b1;
+    fork
+      begin
+        wait (trst_n);
+        tap_reset_to_idle();
+        expect_idcode("after reset");
+        tap_instruction(IR_BYPASS);
+        expect_bypass("BYPASS");
+        tap_instruction(IR_UNUSED);
+        expect_bypass("unused instruction");
+        tap_instruction(IR_IDCODE);
+        expect_idcode("selected", 8);
+      end
+      begin
+        run_strided_tiles();
+        check_counters();
+      end
+    join
 
+    // The tiles leave partial sums in the bank macros, which BIST must overwrite before it compares
     note("jtag: memory BIST over all 28 macros");
     write_bist_start(1'b1);
-    wait_bist_running(1'b1);
-    bist_active = 1'b1;
-    engine_accepting = 1'b0;
-    push_expect(make_descriptor(2, 1'b0, 8, 1, 1, 1, 1, 0, 0, 0), PUSH_NOT_ACCEPTING);
-    tap_instruction(IR_MBIST_STATUS);
-    tries = 0;
-    do begin
-      read_bist_status(status);
-      tries++;
-    end while ((status & BIST_ALL_DONE) != BIST_ALL_DONE && tries < 400);
+    start_ns = $realtime;
+    done_ns = '{-1.0, -1.0, -1.0, -1.0};
+    fork
+      begin
+        wait_bist_running(1'b1);
+        bist_active = 1'b1;
+        engine_accepting = 1'b0;
+        push_expect(make_descriptor(2, 1'b0, 8, 1, 1, 1, 1, 0, 0, 0), PUSH_NOT_ACCEPTING);
+      end
+      begin
+        tap_instruction(IR_MBIST_STATUS);
+        tries = 0;
+        do begin
+          read_bist_status(status);
+          tries++;
+          for (int bank = 0; bank < 4; bank++)
+            if (status[2 + 2 * bank] && done_ns[bank] < 0.0)
+              done_ns[bank] = $realtime - start_ns;
+        end while ((status & BIST_ALL_DONE) != BIST_ALL_DONE && tries < 400);
+      end
+    join
     if ((status & BIST_ALL_DONE) != BIST_ALL_DONE)
       fail($sformatf("BIST not done, MBIST_STATUS %b", status));
     else if ((status & ~BIST_ALL_DONE) != '0)
       fail($sformatf("BIST failed, MBIST_STATUS %b", status));
     else
       note($sformatf("jtag: BIST passed on the top and every bank, MBIST_STATUS %b", status));
+
+    // Each done bit is read after it rose, so the time seen can only be longer than the test itself
+    for (int bank = 0; bank < 4; bank++)
+      if (done_ns[bank] >= 0.0 && done_ns[bank] < BANK_MARCH_CYCLES * clk_period)
+        fail($sformatf("bank %0d BIST done %0.0f ns after start, shorter than %0d cycles of March C-", bank,
+                       done_ns[bank], BANK_MARCH_CYCLES));
+    note($sformatf("jtag: bank 0 BIST done seen %0.0f ns after start, at least %0.0f ns expected", done_ns[0],
+                   BANK_MARCH_CYCLES * clk_period));
     check_status(1'b1, 1'b0, 1'b1);
 
     note("jtag: BIST start cleared");
@@ -2061,31 +2170,33 @@ module kitimat_rse_tb;
     trst_n = 1'b0;
     wait_bist_running(1'b0);
 
-    // Hold trst_n for 20 running cycles, then leave Test-Logic-Reset on the third edge
-    tck_running = 1'b1;
-    repeat (20)
-      @(negedge tck);
-    trst_n = 1'b1;
-    tms = 1'b0;
-    repeat (3)
-      @(posedge tck_probe);
-    expect_idcode("after trst_n");
-    tap_instruction(IR_MBIST_STATUS);
-    read_bist_status(status);
-    if (status != '0)
-      fail($sformatf("MBIST_STATUS %b after trst_n", status));
-    check_status(1'b1, 1'b0, 1'b0);
-
-    note("jtag: core reset, then normal traffic");
-    core_reset(32);
-    wait_power_on();
-    check_counters();
-    eg_mode = 1;
-    plan_fp32_tiles(2, 4, 4, 32, 32);
-    start_plan();
-    router_on = 1'b1;
-    wait_all_done(40000);
-    check_counters();
+    note("jtag: core reset and normal traffic while trst_n ends");
+    fork
+      begin
+        // Hold trst_n for 20 running cycles, then leave Test-Logic-Reset on the third edge
+        tck_running = 1'b1;
+        repeat (20)
+          @(negedge tck);
+        trst_n = 1'b1;
+        tms = 1'b0;
+        repeat (3)
+          @(posedge tck_probe);
+        expect_idcode("after trst_n");
+        tap_instruction(IR_MBIST_STATUS);
+        read_bist_status(status);
+        if (status != '0)
+          fail($sformatf("MBIST_STATUS %b after trst_n", status));
+      end
+      begin
+        core_reset(32);
+        wait_power_on();
+        check_counters();
+        plan_fp32_tiles(2, 4, 4, 32, 32);
+        start_plan();
+        wait_all_done(40000);
+        check_counters();
+      end
+    join
     check_status(1'b1, 1'b0, 1'b0);
   endtask
 

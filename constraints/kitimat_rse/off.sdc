@@ -2,7 +2,8 @@
 
 source [file join [file dirname [info script]] func.sdc]
 
-# The partitions are off and every clamp holds its idle value. The isolate flop
-# stores isolate as it is and drives its inverse on QN, so QN low sets every
-# clamp, and the top is timed alone against the clamped partition outputs.
-set_case_analysis 0 [get_pins {u_control.u_power.isolate$*/QN}]
+# The partitions are off and every clamp holds its idle value. Each partition's
+# copy of the isolate flop stores isolate as it is and drives its inverse on QN,
+# so QN low sets its clamps, and the top is timed alone against the clamped
+# partition outputs.
+set_case_analysis 0 [get_pins {isolate_copy*/QN}]
