@@ -300,8 +300,7 @@ The partitions sit on the switched rail. To switch them off, the power manager r
 2. stops starting new flits into the banks and lets those already started finish,
 3. discards the flits waiting in staging and aborts every queued tile (the entries are freed, ABORTED counts them, no
    ``tile_done`` is given, and later flits of those tiles are dropped as unknown),
-4. waits until the lines already in the egress output stage have been delivered (at most two: the one on ``eg_*`` and
-   one behind it), and discards the lines that have not reached that stage,
+4. waits until a line already on ``eg_*`` has been delivered, and discards the lines that have not reached ``eg_*``,
 5. stops the partition clocks, sets the clamps and raises ``pm_off_ack``.
 
 The rail may then be switched off. While ``pm_off_ack`` is high, pushes are accepted and every register can be read. When the

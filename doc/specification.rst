@@ -138,16 +138,23 @@ last contribution is decided (cycle 1 of the bank pipeline) and released when th
 ``hold`` when 4 of the 5 places are reserved, so every flit that the scheduler picked before it saw ``hold`` still finds
 room, because the rotation never pauses for a beat in flight. From a pick to the partition input register is 3 cycles, and
 ``hold`` reaches the pick through the clamp without a register, so at most one flit is past the pick point when ``hold``
-rises. The partition's overflow assertion allows two. The top
-picks one bank per cycle among those offering a line, in round-robin order, reads the tile's destination word, and drives
-``eg_*`` from registers with a skid buffer. ``eg_addr`` is the destination plus ((line - base) mod 1024), which is the
-flit's offset within the tile.
+rises. The partition's overflow assertion allows two.
+
+The top's egress grants one bank per cycle in round-robin order among the banks that offer a line, and registers the grant.
+In the next cycle it reads the tile's destination word and its base and tile ID by the registered tag, and in the cycle after
+that it pulses ``line_ready`` and loads the line into the output register or a two-entry skid behind it. A bank is masked
+for the three cycles after its grant, because it shows its next line only in the second cycle after ``line_ready``. That
+still lets each bank hand over one line every 4 cycles, which is the most it can finish. A credit count keeps the lines in
+flight and held at three at most, so a low ``eg_ready`` never loses a line. ``eg_ready`` feeds only the load enables and the
+last gate of the grant. From the pins to the earliest delivery of a one-rank line is 23 cycles. ``eg_addr`` is the
+destination plus ((line - base) mod 1024), which is the flit's offset within the tile.
 
 Tile counters
 ~~~~~~~~~~~~~
 
 Each entry counts its remaining lines from the product of the counts. A line counts in the cycle in which it is delivered at
-``eg_*``. When the last line of a tile is delivered, ``tile_done`` pulses in the next cycle, and the entry is freed.
+``eg_*``. When the last line of a tile is delivered, ``tile_done`` pulses in the second cycle after, and the entry is freed
+at the same edge.
 
 Latency
 -------
@@ -184,6 +191,81 @@ partition cannot take extra stages, and all four partitions sit against the stri
      - 3
    * - total
      - 19, leaving 3
+
+Pipeline
+~~~~~~~~
+
+The top's pipeline is counted in rising edges of ``clk``, edge 0 being the one that captures a flit at the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - edge
+     - unit
+     - step
+   * - 0
+     - ingress
+     - ``in_*`` captured, pin straight to flop
+   * - 1
+     - ingress, staging
+     - the flit is written whole into the spare slot of all eight staging macros, the lookup goes to the address unit, and
+       a new spare slot is taken from the free list
+   * - 2 to 4
+     - address unit
+     - CAM match, register-file reads of the control, count and stride words, range check, offset, line and bank
+   * - 5
+     - staging
+     - the slot joins its bank's window directly when the list is empty, or the tail of the list; a dropped flit frees it
+   * - 6
+     - scheduler
+     - pick, issue register loaded
+   * - 7
+     - crossbar
+     - first beat read from staging
+   * - 8
+     - crossbar
+     - 4:1 select and output register
+   * - 9
+     - partition
+     - partition input register
+   * - 10 to 18
+     - partition
+     - count lookup and macro read 2, add 3, write back 1, and beats 2 to 4
+
+Inside the partition, cycle 0 is the cycle in which a beat sits in the partition input register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 66
+
+   * - cycle
+     - register
+     - work
+   * - 0
+     - input register
+     - on the first beat of a flit, count lookup and the identity or last-contribution decision; read request to macro k
+   * - 1
+     - stage 1
+     - macro k data; the operand is negative zero (count 0), the forwarded sum, or the macro data; count written; an egress
+       place reserved for a last contribution
+   * - 2
+     - operands
+     - adder stage 1: unpack, order by exponent, align, sticky bit
+   * - 3
+     - adder stage 1
+     - add or subtract, leading-zero count
+   * - 4
+     - adder stage 2
+     - normalize, round to nearest even, pack
+   * - 5
+     - write-back
+     - write macro k, or write the beat into the egress FIFO for a last contribution; source of the forwarded sum
+
+The write-back to macro k happens 5 cycles after its read (D = 5), so the macro written in a cycle is one ahead of the macro
+read in that cycle. The count is written one cycle after its lookup, three cycles before the next flit's lookup can come, so
+it needs no forwarding. The partition has no flit-start input, so it counts valid beats modulo 4. The top never issues part
+of a flit, and an assertion checks that the header stays constant within a flit.
 
 Clocks, resets and modes
 ------------------------
