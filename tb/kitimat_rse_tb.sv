@@ -193,6 +193,9 @@ module kitimat_rse_tb;
   logic abort_expected = 1'b0;
   logic bist_active = 1'b0;
   logic monitor_on = 1'b0;
+  logic stale_watch = 1'b0;
+  logic [15:0] stale_tile = '0;
+  int stale_lines = 0;
 
   // Router
   flit_t source_flits[SOURCES][$];
@@ -668,6 +671,8 @@ module kitimat_rse_tb;
   endfunction
 
   function automatic void watch_egress();
+    if (eg_valid && eg_ready && stale_watch && eg_tile == stale_tile)
+      stale_lines++;
     if (eg_valid && eg_ready)
       score_line(eg_tile, eg_addr, eg_data);
     eg_held = eg_valid && !eg_ready;
@@ -2061,6 +2066,102 @@ module kitimat_rse_tb;
     background_on = 1'b0;
     wait_cycles(200);
     note($sformatf("power: restored, %0d background APB reads", background_reads));
+    check_counters();
+    check_status(1'b1, 1'b0, 1'b0);
+    run_power_backlog();
+  endtask
+
+  // Power-off with one tile backed up in staging, then a new tile on the same buffer lines
+  task automatic run_power_backlog();
+    localparam int BACKLOG_LINES = 64;
+    localparam int BACKLOG_MIN = 32;
+    descriptor_t stale;
+    descriptor_t fresh;
+    longint accepted_before;
+    longint first_cycle;
+    longint request_cycle;
+    longint stale_accepted;
+    longint staged;
+    int drain_lines;
+    int waited;
+
+    // Put every line of both tiles in bank 1, so that the bank takes a flit every 4 cycles at most
+    note("power: 2-rank tile on one bank, flits backed up in staging");
+    eg_mode = 1;
+    stale = make_descriptor(2, 1'b0, BACKLOG_LINES, 1, 1, 1, 4, 0, 0, 0);
+    stale.base = 10'(1);
+    fresh = make_descriptor(2, 1'b0, BACKLOG_LINES, 1, 1, 1, 4, 0, 0, 0);
+    fresh.base = stale.base;
+    push_expect(stale, PUSH_OK);
+    push_expect(fresh, PUSH_OVERLAP);
+
+    // Start the old tile
+    accepted_before = accepted_total;
+    queue_tile(stale, 0, STYLE_PLAIN);
+    wait_accepted(accepted_before + 1, 2000);
+    first_cycle = cycle;
+    wait_accepted(accepted_before + 3 * BACKLOG_LINES / 2, 4000);
+
+    // Raise pm_off_req with the backlog in place
+    model_drain();
+    engine_accepting = 1'b0;
+    pm_request = 1'b1;
+    request_cycle = cycle;
+    wait_cycles(8);
+    stale_accepted = accepted_total - accepted_before;
+
+    // Allow the bank a pick every 4 cycles until 8 cycles after the request
+    staged = stale_accepted - ((request_cycle - first_cycle + 8) / 4 + 1);
+    note($sformatf("power: %0d flits of tile %h accepted, at least %0d of them still in staging", stale_accepted,
+                   stale.tile, staged));
+    if (staged < BACKLOG_MIN)
+      fail($sformatf("only %0d flits backed up in staging at pm_off_req, %0d wanted", staged, BACKLOG_MIN));
+
+    waited = 0;
+    while (!pm_off_ack && waited < 5000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (!pm_off_ack)
+      fail("pm_off_ack did not rise with a backlog in staging");
+    drain_lines = int'(tiles[int'(stale.tile)].delivered);
+    model_abort();
+    stale_tile = stale.tile;
+    stale_lines = 0;
+    stale_watch = 1'b1;
+    note($sformatf("power: off, tile %h aborted after %0d of %0d lines, %0d of its flits left at the router",
+                   stale.tile, drain_lines, BACKLOG_LINES, flits_waiting()));
+    engine_accepting = 1'b1;
+    check_counters();
+    check_status(1'b0, 1'b1, 1'b0);
+
+    // Reuse the lines of the aborted tile under a new tile ID
+    note($sformatf("power: tile %h pushed on the lines of tile %h while off", fresh.tile, stale.tile));
+    push_expect(fresh, PUSH_OK);
+    check_status(1'b0, 1'b1, 1'b0);
+
+    // Restore, then send the new tile behind the rest of the old one
+    engine_accepting = 1'b0;
+    pm_request = 1'b0;
+    waited = 0;
+    while (pm_off_ack && waited < 2000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (pm_off_ack)
+      fail("pm_off_ack did not fall after pm_off_req");
+    wait_power_on();
+    queue_tile(fresh, 2, STYLE_PLAIN);
+    wait_all_done(20000);
+    stale_watch = 1'b0;
+
+    // Check that only the new tile reached the shared lines
+    if (stale_lines != 0)
+      fail($sformatf("%0d lines of aborted tile %h left the egress port after pm_off_ack", stale_lines, stale.tile));
+    if (tiles[int'(fresh.tile)].state != TILE_DONE)
+      fail($sformatf("tile %h on the lines of the aborted tile did not complete", fresh.tile));
+    note($sformatf("power: tile %h delivered %0d of %0d lines, none of tile %h after the abort", fresh.tile,
+                   tiles[int'(fresh.tile)].delivered, BACKLOG_LINES, stale.tile));
     check_counters();
     check_status(1'b1, 1'b0, 1'b0);
   endtask
