@@ -47,7 +47,9 @@ plusargs (``test=NAME``).
      - Bank 1 picks slot 32, then slot 34 while slot 33 waits. A plain head and tail pointer either drops slot 33 or cannot
        reuse slot 34.
      - medium
-     - Window entries carry their slot number, and slots are freed one by one into a shared free list (see S1).
+     - Window entries carry their slot number, and slots are freed one by one into a shared free list (see S1). With
+       forwarding covering every same-line spacing, each bank issues in arrival order, but the four banks still free
+       slots in any order.
      - ``test=skew`` (same-line pairs interleaved with other lines); assertion that no live slot is overwritten
    * - R6
      - The isolate flop is a scan flop and toggles during shift, so the AND clamps on every partition ``scan_out`` cut the
@@ -108,7 +110,8 @@ plusargs (``test=NAME``).
      - high
      - After ``in_ready`` falls, picks stop and issued beats finish. Staging, the free list, the windows and the address
        pipeline are then cleared before ``pm_off_ack`` rises.
-     - ``test=power``
+     - ``test=power``: a second power-off with at least 73 flits in staging, then a new tile on the same lines; a copy of
+       the RTL without the flush fails it
    * - S3
      - With ``tck`` static and ``trst_n`` tied low, the TAP's flops keep their power-up values, and a BIST start bit that
        comes up as 1 overwrites the descriptors and lines.
@@ -121,7 +124,7 @@ plusargs (``test=NAME``).
      - high
      - Each entry keeps its buffer base in flops beside the CAM. ``eg_addr`` is the destination plus
        ((line - base) mod 1024).
-     - ``test=workload`` (non-zero bases, a tile that wraps past line 1023)
+     - ``test=skew`` and ``test=jtag`` (bases from 100 to 1020, 128 flits wrapping past line 1023)
    * - S5
      - An aborted tile is queued again under the same ID while an old flit is still in the router, and the old flit counts
        as a contribution to the new tile.

@@ -354,3 +354,120 @@ The JTAG TAP (IEEE 1149.1 with IDCODE, BYPASS and MBIST control and status) star
 clock and reads pass or fail. The top's controller tests its twelve register files, and each partition has its own
 controller for its four macros. Every macro wrapper has a BIST collar that selects the test port and compares read data
 against the expected background with a sticky fail flag.
+
+Floorplan
+---------
+
+The die is 485 x 335 um (1.45:1). The four partitions stand in one row along the south edge, partition b under quarter b of
+the strip, with 8.7 um channels between them and along the edges. The strip fills the full width above them, 142 um tall.
+All four partitions sit against the strip, because a far partition cannot take extra pipeline stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - object
+     - size
+     - place
+   * - die
+     - 485 x 335 um
+     -
+   * - partitions
+     - 4 of 110.4 x 189 um
+     - one row along the south edge, 4 um above it
+   * - channels
+     - 8.7 um
+     - between partitions and along the west and east edges
+   * - strip
+     - 485 x 142 um
+     - north, above the partitions
+   * - register files
+     - 12 macros of 8.36 um width
+     - one row along the north edge of the strip, staging pair k above quarter k, descriptors at the west end
+
+The die width is the partitions and five channels rounded up to the bump pitch, and the height follows from the aspect
+ratio, so the strip takes the height that the top's logic needs. The first cut of 355 x 253 um assumed 16,000 cells of the
+top's own. Synthesis gives 48,225, so the strip grew from 58 to 142 um.
+
+The north edge carries ``in_*`` and ``eg_*`` in the router's byte-lane order, west to east lane 0 to 63, each lane's ingress
+byte next to its egress byte. The header and handshake pins sit in a 30 um window at the centre of the north edge, above the
+address unit and schedulers. The narrow pins are on the west edge beside the strip. The strip's southern 30 um band has no
+rows and no M6 straps, so M2, M4 and M6 are free there for the beat crossbar and the egress lines.
+
+In a partition the four line memories stand in two columns flush with the west and east edges, the west column mirrored,
+so their pins face a central logic column. A 20 um band along the north edge holds the port registers. Every partition pin
+is on the north edge (M5) or on M4 within the northern 20 um of the east and west edges. The partition was first cut at
+83 um wide. Synthesis gives 29,939 cells, so it is 110.4 um wide to reach 54% utilization after routing: 4,537 um2 of cells
+and taps grown by 16% for scan, tree and repair buffers, 318 um2 of hold buffers on the memory inputs, and 5,618 um2 of
+memories.
+
+Power grid and IR drop
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - partition
+     - top
+   * - M1, M2
+     - cell rails
+     - cell rails in the strip and channels
+   * - M3 to M5
+     - signals, M5 straps at 5.4 um pitch
+     - signals, M5 straps in the strip
+   * - M6
+     - grid and supply pins, 5.4 um pitch
+     - VDD_AO straps in the strip
+   * - M7
+     - none
+     - signals, straps dropping VDD_SW onto the partition pins and VDD_AO into the strip
+   * - M8, M9
+     - none
+     - interleaved VDD_AO, VDD_SW and VSS straps at 10 um pitch
+
+Each rail's bumps lie on a 50 um grid with 20 um pads. The die's width and height are each 35 um above a multiple of the bump
+pitch, so the supply and ground grids can both start within 25 um of every edge. A site whose pad lies over a partition, or
+over the channel between two, is VDD_SW, and every other supply site is VDD_AO. The script ``scripts/bump_sites.py`` writes
+the sites into the sign-off configuration from the floorplan: 30 VDD_AO, 40 VDD_SW and 70 VSS bumps, 10 VDD_SW bumps over
+each partition.
+
+The limit of 3% per rail at 1.25 times the sustained FP32 power is 2.4% at the workload's own power, because static drop is
+linear in current. It is shared as 0.4% in the partition and 2.0% at the top, since the top's grid spans 50 um between bumps
+while a partition is fed over its whole M6 grid.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget outside the port
+     - clock
+   * - ``in_*``, ``eg_*``
+     - 450 ps
+     - ``clk``
+   * - ``tile_done*``, ``pm_*``
+     - 550 ps
+     - ``clk``
+   * - ``apb_*``
+     - 5 ns
+     - ``pclk``
+   * - every partition port
+     - 700 ps
+     - ``clk``
+
+Every partition port is registered inside the partition, except ``line_ready``, which reaches the FIFO pointers and ``hold``
+through six gates and has 165 ps of slack at placement. The partition's clock tree targets 200 ps of insertion, and the top
+delivers the partition clock pins that much earlier than its own flops. Crossings between ``clk``, ``pclk`` and ``tck`` are
+bounded to one core period with their hold checks removed, because every crossing goes through a two-stage synchronizer or
+is held data qualified by one. SLVT must stay at most 28% of cells.
+
+Sizes
+-----
+
+LANES is 4. At 2 the partition would come nearer its estimate of 24,000 cells (22,815 at synthesis against 29,939 at 4),
+but a 128-bit beat would then take two cycles and the sustained rate would halve. The top's own logic is 48,225 cells at
+synthesis against an estimate of 16,000. Its 12,197 flops alone exceed that estimate: staging metadata and list pointers
+(3,830), the pool's CAM and entry fields (2,624), egress (1,830), ingress (738), tile counters (728), crossbar (706) and the
+four windows (1,132).

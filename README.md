@@ -1,0 +1,79 @@
+# Kitimat-RSE
+
+Kitimat-RSE is the tensor reduce-scatter engine of a training accelerator's L2 slice. It takes descriptors over APB,
+sums the 512-bit flits that remote ranks send for each line of a tile (FP32, or BF16 in pairs, rounded to nearest even in
+arrival order), and sends each finished line out on a 512-bit egress port, with a tile-done pulse when a tile is complete.
+It is built in ASAP7 at 800 MHz as a top level `kitimat_rse` on the always-on rail VDD_AO that holds four hardened bank
+partitions `rse_bank` on the switched rail VDD_SW. It has 28 SRAMs: four 256x128 line memories in each partition, and
+eight 128x64 staging and four 64x64 descriptor register files in the top.
+
+<img src="doc/images/rse_bank_placed.png" width="160" alt="rse_bank placed">
+
+The bank partition after placement (110 x 189 um), with its line memories flush with the west and east edges and its port
+band along the north edge.
+
+**The design is not signed off.** Both levels are synthesized and placed with scan stitched. Clock trees, routing, GDS,
+the UPF and the whole sign-off run are the next pass.
+
+## Targets and results
+
+| target | goal | measured | run (commit) |
+|---|---|---|---|
+| sustained rate, FP32 workload | 1000 flits per 1,000 cycles | 1000 | bench `test=workload` ([function checks 1](runs/function_checks_1.rst)) |
+| sustained rate, 64 ranks on one line | 1000 | 1000 | bench `test=same_line` |
+| core clock, partition | 1.25 ns at SS, placed WNS no worse than -62 ps | WNS +165 ps, TNS 0, hold +9.6 ps (ideal clocks) | [rse_bank placement 1](runs/rse_bank_place_1.rst) (612de89) |
+| core clock, top | as above | see [top placement 1](runs/kitimat_rse_place_1.rst); not yet met | [top placement 1](runs/kitimat_rse_place_1.rst) |
+| partition utilization | 54% routed | 48.8% placed | [rse_bank placement 1](runs/rse_bank_place_1.rst) |
+| die aspect | about 1.4:1 | 485 x 335 um, 1.45:1 | [top placement 1](runs/kitimat_rse_place_1.rst) |
+| channels | at most 12 um | 8.7 um | [top placement 1](runs/kitimat_rse_place_1.rst) |
+| SLVT share | at most 28% of cells | partition 11.5% placed | [rse_bank placement 1](runs/rse_bank_place_1.rst) |
+| cells per partition | about 24,000 (estimate) | 29,939 at synthesis, LANES = 4 | [rse_bank sizing](runs/rse_bank_sizing.rst) |
+| cells of the top's own | about 16,000 (estimate) | 48,225 at synthesis | [top placement 1](runs/kitimat_rse_place_1.rst) |
+| scan chains | at most 1,000 flops, within 10% | partition 8 x 728 or 729; top 13 x 912 on clk, 271 on pclk, 80 on tck | placement runs |
+| mutants | 26 of 30 and 14 of 20 | top 28/30 and 18/20, partition 29/30 and 20/20 | CI from a fresh clone at dee7207 ([function checks 2](runs/function_checks_2.rst)) |
+
+The partition's timing is taken with its clocks ideal. The top's timing uses the partition's view with a trial clock tree
+(265 to 387 ps of insertion at SS) and the top's own clocks ideal. The SRAM views are typical-only, with a 10% derate, so
+every figure that involves an SRAM path is an estimate.
+
+## Running it
+
+The test command is
+
+    make ci
+
+which runs the reference model's tests, `signoff run --only lock,design,bench,mutants` on both levels, the partition flow
+through global placement with its floorplan check (and the check's two bad inputs), and `signoff run --early` on the placed
+partition and on the synthesized top. A run from a fresh clone took 18 minutes on 15 cores. `.ci/run` installs what it uses
+and calls it. Stage targets: `make bank-synth`, `bank-floorplan`, `bank-place`, `bank-timing`, `bank-check`, `top-synth`,
+`top-views`, `top-floorplan`, `top-place`, `top-timing`. A stage reruns when the content of its inputs changes.
+
+The project needs these tools on the path: `signoff` (the sign-off command; only its SIGNOFF PASS counts as signed off),
+OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with `read_slang`, Verilator 5, KLayout's
+Python module (`$PYTHON_EXE`) and Python 3 with pytest and NumPy.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `doc/` | specification, interface, integration notes, design review |
+| `rtl/` | SystemVerilog RTL, one module per file; `rtl/models/` the SRAM simulation models |
+| `tb/` | top-level self-checking testbench |
+| `model/`, `tests/` | Python reference model and its tests; `tests/cases/` test inputs written for the project |
+| `constraints/` | SDC by level and mode (`func`, `shift`, `off`) |
+| `flow/` | synthesis settings and the project's own floorplan, grid, placement and scan stages |
+| `scripts/` | floorplan check, bump sites, layout pictures |
+| `signoff/` | sign-off configurations and the specification's limits |
+| `runs/` | run table and run records |
+
+## Open items
+
+- Placed timing of the top is not yet within 5% of the period. The first fixed run had two path groups left (the clamp
+  enable tree and the egress lookup), both changed in the RTL since; see the run record for the latest figure.
+- Clock trees, routing, GDS, UPF and the whole sign-off run at both levels, with the scan shift, clamp and four-state
+  power-off simulations of the final netlists.
+- The top's own logic is three times its estimate: 48,225 cells at synthesis against 16,000. The sign-off size check allows
+  48,000 logic cells (1.5 times the `cells` setting), and the synthesis holds about 44,400 without buffers and ties.
+- The partition is 25% above its estimate with LANES = 4. LANES = 2 would come nearer but halves the rate.
+- Surviving mutants that the bench cannot reach are explained in the function-check record. One of them (a clamp enable
+  bit) needs a model of an unpowered partition, which the four-state power-off simulation will give.
