@@ -119,14 +119,16 @@ $(TOP_BUILD)/3_2_scan_stitch.inputs: FORCE $(TOP_BUILD)/3_1_place_gp.odb $(TOP_S
 $(TOP_BUILD)/3_2_scan_stitch.odb: $(TOP_BUILD)/3_2_scan_stitch.inputs
 	$(call top_stage,$(TOP_SCRIPTS)/scan_stitch.tcl,$(TOP_BUILD)/3_1_place_gp.odb)
 
-$(TOP_BUILD)/3_3_place_dp.inputs: FORCE $(TOP_BUILD)/3_2_scan_stitch.odb $(TOP_SCRIPTS)/legalize.tcl $(TOP_SETTINGS) $(TOP_SDC)
+$(TOP_BUILD)/3_3_place_dp.inputs: FORCE $(TOP_BUILD)/3_2_scan_stitch.odb $(TOP_SCRIPTS)/legalize.tcl $(TOP_SETTINGS) $(TOP_SDC) \
+  $(BANK_VIEW_SLOW)
 	$(call content_stamp,$(filter-out FORCE,$^))
 
 $(TOP_BUILD)/3_3_place_dp.odb: $(TOP_BUILD)/3_3_place_dp.inputs
 	$(call top_stage,$(TOP_SCRIPTS)/legalize.tcl,$(TOP_BUILD)/3_2_scan_stitch.odb)
 
 # Placed timing at the slow corner
-$(TOP_BUILD)/3_timing.inputs: FORCE $(TOP_BUILD)/3_3_place_dp.odb $(TOP_SCRIPTS)/report_timing.tcl $(TOP_SETTINGS) $(TOP_SDC)
+$(TOP_BUILD)/3_timing.inputs: FORCE $(TOP_BUILD)/3_3_place_dp.odb $(TOP_SCRIPTS)/report_timing.tcl $(TOP_SETTINGS) $(TOP_SDC) \
+  $(BANK_VIEW_SLOW)
 	$(call content_stamp,$(filter-out FORCE,$^))
 
 $(TOP_REPORTS)/3_timing.rpt: $(TOP_BUILD)/3_timing.inputs
