@@ -54,3 +54,49 @@ before the lookup. Placed utilization of the top is 59.7% (61,824 standard cells
 86,628 um2, over a core of 162,369 um2).
 
 Not checked in these runs: the fast corner, the shift and off modes, hold after a clock tree, and routing.
+
+Third run, at commit dee7207 (egress grant registered before the lookup, one copy of the isolate flop per partition in the
+RTL), in the same separate build folder::
+
+    worst slack max -225.23
+    tns max -117149.52
+    worst slack min 12.33
+
+.. list-table::
+   :header-rows: 1
+
+   * - startpoint -> endpoint
+     - worst slack (ps)
+     - endpoints
+   * - ``isolate_copy`` -> egress, pool lookup, BIST status and ``scan_out`` through the clamps
+     - -225.2
+     - 1,525
+   * - ``u_bank<b>/line_valid`` -> ``u_control.u_pool.egl_tile``, ``egl_base``
+     - none left
+     - 0
+
+The egress change removed the lookup path from the list. The isolate copies did not work: synthesis merged the four equal
+registers into one (``isolate_copy[0]``), which the placer put beside the power controller at the west end, so one buffer tree
+of 1.2 ns still reaches every partition's clamps. The copies must be kept apart through synthesis, or, since the clamp enable
+changes only while picks and egress are stopped, the paths from it can take two cycles with an RTL assertion that states that
+condition. Neither is done yet, so the top's placed slack misses the target of -62 ps by 163 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - WNS (ps)
+     - TNS (ns)
+     - violating endpoints
+   * - 1, view with an unbuffered partition clock
+     - -1,041.9
+     - -535.9
+     - not counted
+   * - 2, view with a trial tree
+     - -151.9
+     - -26.8
+     - 709
+   * - 3, egress grant registered
+     - -225.2
+     - -117.1
+     - 1,525

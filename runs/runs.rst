@@ -25,3 +25,30 @@ counts come from global and detailed routing, which no run has reached yet.
      - not run
      - not run
      - 110.4 x 189 um, 48.8% utilization
+   * - `kitimat_rse placement 1, run 1 <kitimat_rse_place_1.rst>`_
+     - dc775b8
+     - legalized placement, scan stitched
+     - -1041.9
+     - -535,924
+     - -1446.0
+     - not run
+     - not run
+     - 485 x 335 um
+   * - `kitimat_rse placement 1, run 2 <kitimat_rse_place_1.rst>`_
+     - 2e63198
+     - legalized placement, scan stitched
+     - -151.9
+     - -26,795
+     - +12.3
+     - not run
+     - not run
+     - 485 x 335 um, 59.7% utilization
+   * - `kitimat_rse placement 1, run 3 <kitimat_rse_place_1.rst>`_
+     - dee7207
+     - legalized placement, scan stitched
+     - -225.2
+     - -117,150
+     - +12.3
+     - not run
+     - not run
+     - 485 x 335 um

@@ -22,7 +22,7 @@ the UPF and the whole sign-off run are the next pass.
 | sustained rate, FP32 workload | 1000 flits per 1,000 cycles | 1000 | bench `test=workload` ([function checks 1](runs/function_checks_1.rst)) |
 | sustained rate, 64 ranks on one line | 1000 | 1000 | bench `test=same_line` |
 | core clock, partition | 1.25 ns at SS, placed WNS no worse than -62 ps | WNS +165 ps, TNS 0, hold +9.6 ps (ideal clocks) | [rse_bank placement 1](runs/rse_bank_place_1.rst) (612de89) |
-| core clock, top | as above | see [top placement 1](runs/kitimat_rse_place_1.rst); not yet met | [top placement 1](runs/kitimat_rse_place_1.rst) |
+| core clock, top | as above | WNS -225 ps, TNS -117 ns, hold +12 ps; **not met** | [top placement 1](runs/kitimat_rse_place_1.rst), run 3 (dee7207) |
 | partition utilization | 54% routed | 48.8% placed | [rse_bank placement 1](runs/rse_bank_place_1.rst) |
 | die aspect | about 1.4:1 | 485 x 335 um, 1.45:1 | [top placement 1](runs/kitimat_rse_place_1.rst) |
 | channels | at most 12 um | 8.7 um | [top placement 1](runs/kitimat_rse_place_1.rst) |
@@ -68,8 +68,10 @@ Python module (`$PYTHON_EXE`) and Python 3 with pytest and NumPy.
 
 ## Open items
 
-- Placed timing of the top is not yet within 5% of the period. The first fixed run had two path groups left (the clamp
-  enable tree and the egress lookup), both changed in the RTL since; see the run record for the latest figure.
+- Placed timing of the top misses the target by 163 ps (WNS -225 ps). Every failing path starts at the isolate flop, whose
+  per-partition copies synthesis merged into one, so a 1.2 ns buffer tree still reaches all 2,152 clamps. The copies must
+  be kept apart through synthesis, or the paths from the clamp enable given two cycles with an assertion that it changes only
+  while picks and egress are stopped.
 - Clock trees, routing, GDS, UPF and the whole sign-off run at both levels, with the scan shift, clamp and four-state
   power-off simulations of the final netlists.
 - The top's own logic is three times its estimate: 48,225 cells at synthesis against 16,000. The sign-off size check allows
