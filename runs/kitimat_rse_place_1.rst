@@ -75,6 +75,13 @@ RTL), in the same separate build folder::
      - none left
      - 0
 
+.. image:: ../doc/images/kitimat_rse_placed.png
+   :width: 400
+
+The picture of run 3 shows the four partitions along the south edge and the register files along the north edge of the
+strip. The strip's cells crowd its western and central parts, around the control plane, the address unit and the header
+pins, with the crossbar band free below them.
+
 The egress change removed the lookup path from the list. The isolate copies did not work: synthesis merged the four equal
 registers into one (``isolate_copy[0]``), which the placer put beside the power controller at the west end, so one buffer tree
 of 1.2 ns still reaches every partition's clamps. The copies must be kept apart through synthesis, or, since the clamp enable
