@@ -429,7 +429,10 @@ Each rail's bumps lie on a 50 um grid with 20 um pads. The die's width and heigh
 pitch, so the supply and ground grids can both start within 25 um of every edge. A site whose pad lies over a partition, or
 over the channel between two, is VDD_SW, and every other supply site is VDD_AO. The script ``scripts/bump_sites.py`` writes
 the sites into the sign-off configuration from the floorplan: 30 VDD_AO, 40 VDD_SW and 70 VSS bumps, 10 VDD_SW bumps over
-each partition.
+each partition. The picture below is drawn by the same script (VDD_SW red, VDD_AO blue, VSS black, register files grey).
+
+.. image:: images/kitimat_rse_bumps.png
+   :width: 400
 
 The limit of 3% per rail at 1.25 times the sustained FP32 power is 2.4% at the workload's own power, because static drop is
 linear in current. It is shared as 0.4% in the partition and 2.0% at the top, since the top's grid spans 50 um between bumps
