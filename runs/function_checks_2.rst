@@ -53,3 +53,7 @@ Each survivor and why the bench does not catch it:
 
 The BF16 alignment sticky bit that survived in the first record is equivalent: it is set only when an operand is zero,
 where the sticky bit cannot change the rounding (131,072 operand pairs simulated with no difference).
+
+A rerun of ``--only lock,design,bench,mutants`` on both levels at the commit after ef57dbe, with the second power-off case in
+the bench, gave the same counts: top 28 of 30 and 18 of 20 (572 s), partition 29 of 30 and 20 of 20 (294 s), and the same
+survivors.
