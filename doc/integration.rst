@@ -12,7 +12,8 @@ The two 512-bit ports land on the north edge in the router's byte-lane order, we
 ingress byte (``in_data[8i+7:8i]``) next to its egress byte (``eg_data[8i+7:8i]``). The header and handshake pins
 (``in_valid``, ``in_ready``, ``in_tile``, ``in_coord``, ``eg_valid``, ``eg_ready``, ``eg_tile``, ``eg_addr``) sit at the centre
 of the north edge. The narrow pins (APB, JTAG, power manager, ``tile_done``, clocks, resets and scan) are on the west edge
-beside the strip. Signal pins are on M5 to M7. The top routes signals up to M7, and M8 and M9 carry both rails.
+beside the strip. Signal pins are on M5 on the north edge and on M4 on the west edge. The top routes signals up to M7, and
+M8 and M9 carry both rails.
 
 Clocks and timing budgets
 -------------------------
