@@ -28,7 +28,7 @@ the UPF and the whole sign-off run are the next pass.
 | channels | at most 12 um | 8.7 um | [top placement 1](runs/kitimat_rse_place_1.rst) |
 | SLVT share | at most 28% of cells | partition 11.5% placed | [rse_bank placement 1](runs/rse_bank_place_1.rst) |
 | cells per partition | about 24,000 (estimate) | 29,939 at synthesis, LANES = 4 | [rse_bank sizing](runs/rse_bank_sizing.rst) |
-| cells of the top's own | about 16,000 (estimate) | 48,225 at synthesis | [top placement 1](runs/kitimat_rse_place_1.rst) |
+| cells of the top's own | about 16,000 (estimate) | 50,841 at synthesis at dee7207 (46,891 without buffers and ties) | [top placement 1](runs/kitimat_rse_place_1.rst) |
 | scan chains | at most 1,000 flops, within 10% | partition 8 x 728 or 729; top 13 x 912 on clk, 271 on pclk, 80 on tck | placement runs |
 | mutants | 26 of 30 and 14 of 20 | top 28/30 and 18/20, partition 29/30 and 20/20 | CI from a fresh clone at dee7207 ([function checks 2](runs/function_checks_2.rst)) |
 
@@ -74,8 +74,13 @@ Python module (`$PYTHON_EXE`) and Python 3 with pytest and NumPy.
   while picks and egress are stopped.
 - Clock trees, routing, GDS, UPF and the whole sign-off run at both levels, with the scan shift, clamp and four-state
   power-off simulations of the final netlists.
-- The top's own logic is three times its estimate: 48,225 cells at synthesis against 16,000. The sign-off size check allows
-  48,000 logic cells (1.5 times the `cells` setting), and the synthesis holds about 44,400 without buffers and ties.
+- The top's own logic is three times its estimate: 50,841 cells at synthesis at dee7207 against 16,000, after the egress
+  gained a second skid line. The sign-off size check allows 48,000 logic cells (1.5 times the `cells` setting), and the
+  synthesis holds 46,891 without buffers and ties, so the margin is 2%. The size check itself has not been run.
+- Not yet checked by a sign-off run: the off mode, where the clamped `hold` stops the schedulers' issue clock gates and
+  OpenSTA leaves 204 registers unclocked, and the shift mode, where OpenSTA leaves 10,554 scan inputs behind clock gates
+  with their enable held untimed. The bump sites are written to `build/kitimat_rse/bumps.toml` but not yet read by the
+  sign-off configuration.
 - The partition is 25% above its estimate with LANES = 4. LANES = 2 would come nearer but halves the rate.
 - Surviving mutants that the bench cannot reach are explained in the function-check record. One of them (a clamp enable
   bit) needs a model of an unpowered partition, which the four-state power-off simulation will give.
