@@ -80,7 +80,7 @@ $(BANK_BUILD)/3_1_place_gp.inputs: FORCE $(BANK_BUILD)/2_3_pdn.odb $(BANK_SCRIPT
 $(BANK_BUILD)/3_1_place_gp.odb: $(BANK_BUILD)/3_1_place_gp.inputs
 	$(call bank_stage,$(BANK_SCRIPTS)/place.tcl,$(BANK_BUILD)/2_3_pdn.odb)
 
-$(BANK_BUILD)/3_2_scan_stitch.inputs: FORCE $(BANK_BUILD)/3_1_place_gp.odb $(BANK_SCRIPTS)/scan_stitch.tcl $(BANK_SETTINGS)
+$(BANK_BUILD)/3_2_scan_stitch.inputs: FORCE $(BANK_BUILD)/3_1_place_gp.odb $(BANK_SCRIPTS)/scan_stitch.tcl $(BANK_SETTINGS) flow/common/scan_order.tcl
 	$(call content_stamp,$(filter-out FORCE,$^))
 
 $(BANK_BUILD)/3_2_scan_stitch.odb: $(BANK_BUILD)/3_2_scan_stitch.inputs

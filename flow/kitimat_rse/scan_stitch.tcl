@@ -1,6 +1,7 @@
 # kitimat_rse scan stitching
 
 source $::env(PROJECT_ROOT)/flow/kitimat_rse/settings.tcl
+source $::env(PROJECT_ROOT)/flow/common/scan_order.tcl
 
 read_db $::env(TOP_IN)
 
@@ -35,6 +36,8 @@ proc drop_dangling {net} {
   }
 }
 set block [ord::get_db_block]
+# Chains are ordered clock group by clock group in windows of 20 um
+set scan_window [expr {20 * [$block getDbUnitsPerMicron]}]
 
 proc centre {inst} {
   set box [$inst getBBox]
@@ -107,7 +110,8 @@ foreach inst [$block getInsts] {
 # Cut each clock's flops into horizontal bands of equal count, one a chain
 # Each chain runs east along the lower half of its band and back west along
 # the upper half, so that both of its ends lie near the scan ports on the west
-# edge. Negative-edge flops open their chain, where a half-cycle hop to the
+# edge. Each half is ordered clock group by clock group
+# (flow/common/scan_order.tcl). Negative-edge flops open their chain, where a half-cycle hop to the
 # next rising edge needs no lockup latch.
 set report [open $::env(TOP_REPORTS)/scan_chains.txt w]
 set failures {}
@@ -132,8 +136,8 @@ dict for {clock chains} $scan_chains {
     set band [lrange $members $start [expr {$start + $length - 1}]]
     incr start $length
     set half [expr {$length / 2}]
-    set east [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]]
-    set west [lsort -integer -decreasing -index 1 [lrange $band $half end]]
+    set east [scan_order_by_group [lrange $band 0 [expr {$half - 1}]] 1 increasing $scan_window]
+    set west [scan_order_by_group [lrange $band $half end] 1 decreasing $scan_window]
     set order {}
     set falling {}
     foreach entry [concat $east $west] {

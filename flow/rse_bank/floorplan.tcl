@@ -223,13 +223,21 @@ puts "port band: $read_cells cells of the line buffer's read logic"
 set band_members [lsort -unique $band_members]
 
 # Create the band region
+# Over the logic column the band reaches band_column_depth further down. In
+# route 7 the band's members filled its 20 um at the placement density and the
+# tree and its hold buffers then took the rows to 85 to 100% (60% in the
+# column below), where global routing at a realistic layer derating overflowed
+# and detailed routing left thousands of markers.
 set region [odb::dbRegion_create $block port_band]
 odb::dbBox_create $region 0 [expr {int(round($band_low * $dbu))}] [expr {int(round($die_width * $dbu))}] \
   [expr {int(round($core_top * $dbu))}]
+set column_low [expr {$band_low - ceil($band_column_depth / $row_height - 1e-6) * $row_height}]
+odb::dbBox_create $region [expr {int(round($pin_low * $dbu))}] [expr {int(round($column_low * $dbu))}] \
+  [expr {int(round($pin_high * $dbu))}] [expr {int(round($band_low * $dbu))}]
 set group [odb::dbGroup_create $region port_band]
 foreach inst $band_members {
   $group addInst $inst
 }
-puts "port band: [llength $band_members] cells above y = $band_low um"
+puts "port band: [llength $band_members] cells above y = $band_low um, above y = $column_low um over the logic column"
 
 write_db $::env(BANK_OUT)

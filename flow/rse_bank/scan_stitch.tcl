@@ -1,9 +1,12 @@
 # rse_bank scan stitching
 
 source $::env(PROJECT_ROOT)/flow/rse_bank/settings.tcl
+source $::env(PROJECT_ROOT)/flow/common/scan_order.tcl
 
 read_db $::env(BANK_IN)
 set block [ord::get_db_block]
+# Chains are ordered clock group by clock group in windows of 20 um
+set scan_window [expr {20 * [$block getDbUnitsPerMicron]}]
 
 # Return the centre of an instance
 proc centre {inst} {
@@ -82,7 +85,9 @@ puts "stitching $total flops into $scan_chains chains"
 
 # Cut the block into vertical stripes of equal flop count, one a chain
 # Each chain runs down the west half of its stripe and back up the east half,
-# so that both of its ends lie near the north edge with the scan ports.
+# so that both of its ends lie near the north edge with the scan ports. Each
+# half is ordered clock group by clock group in windows of 20 um
+# (flow/common/scan_order.tcl).
 set flops [lsort -integer -index 1 $flops]
 set base [expr {$total / $scan_chains}]
 set extra [expr {$total % $scan_chains}]
@@ -93,8 +98,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set stripe [lrange $flops $start [expr {$start + $length - 1}]]
   incr start $length
   set half [expr {$length / 2}]
-  set down [lsort -integer -decreasing -index 2 [lrange $stripe 0 [expr {$half - 1}]]]
-  set up [lsort -integer -index 2 [lrange $stripe $half end]]
+  set down [scan_order_by_group [lrange $stripe 0 [expr {$half - 1}]] 2 decreasing $scan_window]
+  set up [scan_order_by_group [lrange $stripe $half end] 2 increasing $scan_window]
   set order [lmap entry [concat $down $up] {lindex $entry 0}]
 
   # Keep a synchronizer's first stage off the end of the chain

@@ -23,6 +23,8 @@ set macro_slots {
 
 # Port band
 set band_height 20.0
+# The band's further depth over the logic column
+set band_column_depth 10.0
 # Corners where the band meets the macro columns, held at a quarter density
 set corner_width 8.0
 set corner_depth 10.0
