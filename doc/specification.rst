@@ -343,7 +343,9 @@ Test
 
 Every flop is scanned. Each partition has 8 chains inside it, and the top has 13 chains on ``clk``, one on ``pclk`` and
 one on ``tck``. The top's 11,850 flops on ``clk`` give chains of 912 flops. The project's own odb script swaps each plain flop for a scan flop after the floorplan and stitches the
-chains by location after global placement. Chains hold at most 1,000 flops, are balanced within 10% inside each clock, never
+chains by location after global placement. Along each run of a chain the flops are taken clock group by clock group
+(a group is the flops behind one clock gate, or the ungated flops) in windows of 20 um, so that neighbouring stages share a
+subtree of the clock tree and do not see the skew between two subtrees as a hold miss. Chains hold at most 1,000 flops, are balanced within 10% inside each clock, never
 mix clocks and never end on a synchronizer's first stage. ASAP7's scan flop has only an inverted output, so the chains
 invert.
 
@@ -394,8 +396,10 @@ address unit and schedulers. The narrow pins are on the west edge beside the str
 rows and no M6 straps, so M2, M4 and M6 are free there for the beat crossbar and the egress lines.
 
 In a partition the four line memories stand in two columns flush with the west and east edges, the west column mirrored,
-so their pins face a central logic column. A 20 um band along the north edge holds the port registers and the egress line
-buffer with its read multiplexers, so that only the buffer's write data crosses the band's edge. Every partition pin
+so their pins face a central logic column. A 20 um band along the north edge, reaching 10 um further down over the logic column,
+holds the port registers and the egress line buffer with its read multiplexers, so that only the buffer's write data
+crosses the band's edge. Filled to the placement density within 20 um, the band rose to 85 to 100% once the tree and
+its hold buffers were in, and detailed routing could not clear it (runs/rse_bank_route_1.rst). Every partition pin
 is on the north edge (M5), over the logic column, or on M4 within the northern 20 um of the east and west edges. The four
 memories share one write bus, and each memory input has a buffer of its own at the pin, so that the bus fans out across the
 logic column instead of running up the memories' pin edges. The corners where the band meets the macro columns are held at a

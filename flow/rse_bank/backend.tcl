@@ -19,7 +19,10 @@ set setup_margin 20
 set hold_margin 8
 
 # Global routing
-set layer_adjustment 0.15
+# At 0.15 global routing passed every layer at 10 to 44% use and left detailed
+# routing thousands of markers; at 0.35 it converges in five iterations and
+# moves wire from M2 and M3 to M4 and M5 (runs/rse_bank_route_1.rst, route 8).
+set layer_adjustment 0.35
 set congestion_iterations 100
 
 # Filler and decap
