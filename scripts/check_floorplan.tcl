@@ -20,6 +20,7 @@ set target_chain_length 1000
 set target_balance_pct 10.0
 set target_side_reach 30.0
 set target_band_height 20.0
+set target_band_column_depth 10.0
 set target_signal_top M5
 set target_grid_layer M6
 
@@ -133,7 +134,8 @@ result settings.grid_layer [expr {$grid_pin_layer eq $target_grid_layer}] "block
 result settings.pin_layers [expr {$pin_layer_north eq "M5" && $pin_layer_side eq "M4"}] \
   "north $pin_layer_north, sides $pin_layer_side"
 result settings.pin_reach [expr {$pin_side_reach <= $target_side_reach}] "side pins within $pin_side_reach um of the north edge"
-result settings.band [expr {$band_height == $target_band_height}] "port band $band_height um"
+result settings.band [expr {$band_height == $target_band_height && $band_column_depth == $target_band_column_depth}] \
+  "port band $band_height um, $band_column_depth um more over the logic column"
 result settings.scan [expr {$scan_chains == $target_chains && $scan_max_length <= $target_chain_length && $scan_balance_pct <= $target_balance_pct}] \
   "$scan_chains chains of at most $scan_max_length, balanced within $scan_balance_pct%"
 result settings.outline [expr {abs([um [$die dx]] - $die_width) < 0.001 && abs([um [$die dy]] - $die_height) < 0.001}] \
@@ -281,8 +283,20 @@ foreach {bus bytes} {beat_data 16 line_data 64} {
 }
 
 # Check that the port registers sit in the north band
+# Over the logic column, between the two macro columns and their keep-outs,
+# the band reaches target_band_column_depth further down.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set band_low [expr {[$core yMax] - int(ceil($target_band_height * $dbu / $row_height - 1e-6)) * $row_height}]
+set column_band_low [expr {$band_low - int(ceil($target_band_column_depth * $dbu / $row_height - 1e-6)) * $row_height}]
+set column_west [$core xMin]
+set column_east [$core xMax]
+set halo [expr {int(round($macro_halo * $dbu))}]
+foreach inst [dict get $columns west] {
+  set column_west [expr {max($column_west, [[$inst getBBox] xMax] + $halo)}]
+}
+foreach inst [dict get $columns east] {
+  set column_east [expr {min($column_east, [[$inst getBBox] xMin] - $halo)}]
+}
 set registers {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in {clk scan_en test_mode}
@@ -307,12 +321,14 @@ foreach bterm [$block getBTerms] {
 }
 set outside {}
 dict for {inst port} $registers {
-  if {[[$inst getBBox] yMin] < $band_low} {
+  set box [$inst getBBox]
+  set low [expr {[$box xMin] >= $column_west && [$box xMax] <= $column_east ? $column_band_low : $band_low}]
+  if {[$box yMin] < $low} {
     lappend outside "[$inst getName] ($port)"
   }
 }
 result band [expr {[dict size $registers] > 0 && [llength $outside] == 0}] \
-  "[llength $outside] of [dict size $registers] port registers below the band at [um $band_low] um[expr {[llength $outside] ? ": [join [lrange $outside 0 4] {, }]" : ""}]"
+  "[llength $outside] of [dict size $registers] port registers below the band at [um $band_low] um ([um $column_band_low] um over the logic column from [um $column_west] to [um $column_east] um)[expr {[llength $outside] ? ": [join [lrange $outside 0 4] {, }]" : ""}]"
 
 # Trace the scan chains from scan_in to scan_out
 set chained {}
