@@ -120,7 +120,7 @@ top-bumps-update:
 	$(OPENROAD) -python -exit -no_init scripts/bump_sites.py $(TOP_BUILD)/2_3_pdn.odb $(TOP_BUMPS) $(TOP_BUILD)/bump_map.png
 
 # Global placement, scan stitching and legalization
-$(TOP_BUILD)/3_1_place_gp.inputs: FORCE $(TOP_BUILD)/2_3_pdn.odb $(TOP_SCRIPTS)/place.tcl $(TOP_SETTINGS) $(TOP_SDC)
+$(TOP_BUILD)/3_1_place_gp.inputs: FORCE $(TOP_BUILD)/2_3_pdn.odb $(TOP_SCRIPTS)/place.tcl $(TOP_SETTINGS) $(TOP_SDC) $(TOP_SCRIPTS)/backend.tcl
 	$(call content_stamp,$(filter-out FORCE,$^))
 
 $(TOP_BUILD)/3_1_place_gp.odb: $(TOP_BUILD)/3_1_place_gp.inputs

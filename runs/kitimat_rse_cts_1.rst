@@ -83,3 +83,62 @@ pairs 0 and 1, and the rest within 75 um of it. The nets that overflow there are
 descriptor pool (``clknet_*_u_control.u_pool``, 2,900 overflowed gcells) and the buses of staging pair 0 (``u_staging.u_stage0``
 and ``u_stage1``, 3,460), so the pool's registers and that pair's logic crowd one spot. The full global route on these views
 was stopped after 33 overflow iterations.
+
+Runs 7 and 8: chains by clock group, then a spread placement
+------------------------------------------------------------
+
+Two more scratch runs of the top from synthesis through the tree, on partition views written from the partition's global
+route 7 database (no SPEF), at 6 threads. Both stitch the chains clock group by clock group in 20 um windows (43f8564).
+Run 8 adds routability-driven global placement at a target density of 0.45 instead of 0.68. Both probes are a global route
+of the tree database at the flow's derating (0.25 on M2 to M7) that stops before any overflow iteration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - hold endpoints before repair
+     - hold buffers
+     - hold WNS (ps)
+     - setup WNS (ps)
+     - overflow before iterations
+   * - trial (run 5 placement, chains by location)
+     - 7,415
+     - 13,709
+     - -42.8
+     - -112.9
+     - 77,991
+   * - 7 (chains by clock group)
+     - 4,808
+     - 10,479
+     - +7.8
+     - -119.4
+     - 94,405
+   * - 8 (and density 0.45, routability-driven)
+     - 5,177
+     - 11,222
+     - +9.0
+     - -136.5
+     - 44,094
+
+In both runs the worst setup path is the one listed above, ``scan_in[43]`` to ``u_bank3`` over an unbuffered 420 um input
+wire, which repair at global routing breaks up. The partition pins lead the top's registers by 241 to 255 ps at SS and
+133 to 166 ps at FF in run 8, against this view's insertion.
+
+Run 7's cell area per 25 x 20 um bin of the strip after the tree was up to 98% in the middle of the strip (x = 100 to 225
+um, y = 240 to 300 um) and close to zero east of x = 325 um. Every one of the 128 staging slots' 22 metadata flops spread
+over about 50 x 30 um, all of them in the same 75 x 30 um area, and each of the 64 pool entries over about 40 x 15 um: the
+placement follows the bit-sliced read multiplexers, so each slot's and entry's gated clock net spans the whole area. The
+nets that overflow there are the repair's fan-out buffers (``net*``, among them the scan-enable tree) and synthesized logic,
+then the gated clock trees of the pool entries and staging slots and the read data of staging pairs 0 and 1. Run 8's
+placement peaks at 61% before the tree and halves the overflow, which stays on the horizontal layers::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             2147449        675195           31.44%            13 /  1 / 19828
+   M3             2658706        661252           24.87%             1 /  5 / 167
+   M4             2030704        610114           30.04%            12 /  0 / 20031
+   M5             2005591        279224           13.92%             2 /  2 / 111
+   M6             1334973        345585           25.89%             8 /  0 / 3953
+   M7             1216662         30162            2.48%             1 /  1 /  4
+
+The flow now places the top as run 8 did. The overflow left is still far above what overflow iterations have cleared on
+this design, so the top's routing waits for a change to the strip's plan for the slot metadata and the pool.
