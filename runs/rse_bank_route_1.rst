@@ -157,3 +157,51 @@ it (origins off the track pitch) stopped in its first iteration on DRT-0255, wit
 A scratch copy of 47760fc with the target density at 0.45 spread the cells over the whole logic column and also routed
 globally without overflow (WNS +62.1 ps, hold +1.5 ps), but its first detailed iteration ended with 20,410 markers, close
 to the 21,128 at 0.60, so the density alone does not explain the markers. That run was stopped to leave the cores to route 7.
+
+Route 8: a deeper band, chains by clock group, a truer derating
+---------------------------------------------------------------
+
+Route 7's markers came from the port band. Its members filled the band's 20 um to the placement density (1,349 um2 of
+2,235 um2, 60%), and the tree stage then added 299 um2 of buffers there: most of its 3,986 hold buffers, 2,772 of them in the
+band, stood on scan inputs, because the chains were stitched by location and neighbouring stages came from different clock
+gates (1,552 on the line buffer's entries, 273 on its output registers, 1,023 on the line counters). The band's 25 um bins
+reached 85 to 100% against about 50% in the logic column, and a probe of route 7's tree database at a layer derating of
+0.35 left 378 overflowed tracks after 24 iterations, 95% of them in the band's north-east. At the flow's 0.15 the same
+database had routed without overflow, with M5 at 10% use.
+
+Route 8 (43f8564 and 0a297af) changes three things at once, each for a cause above: the band reaches 10 um further down over
+the logic column, the chains run clock group by clock group in 20 um windows, and global routing derates the layers by 0.35.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route 7
+     - route 8
+   * - hold endpoints after the tree, before repair
+     - 3,141
+     - 714
+   * - hold buffers at the tree
+     - 3,986
+     - 1,255
+   * - band bins after global routing
+     - 85 to 100%
+     - 55 to 70%
+   * - global route
+     - 0 overflow after 3 iterations (0.15)
+     - 0 overflow after 5 iterations (0.35)
+   * - layer use M2 / M3 / M4 / M5
+     - 30 / 42 / 20 / 10%
+     - 35 / 50 / 30 / 26%
+   * - WNS / hold WNS at global route (ps)
+     - +52.7 / +4.2
+     - +47.4 / +6.9
+   * - markers after detailed iterations 0, 1, 2
+     - 21,128 / 7,329 / not reached
+     - 11,915 / 1,430 / 924
+   * - time of iterations 0 and 1 at 8 threads
+     - about an hour each
+     - 26 and 42 minutes
+
+The first placement with the deeper band put 256 of the 683 port registers (the ``beat_data`` inputs) below the old 20 um
+line, which the floorplan check reported; the check now follows the specification's band.

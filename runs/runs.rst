@@ -80,6 +80,15 @@ counts from detailed routing.
      - 0 after 3 iterations
      - 7,329 after iteration 1
      - 110.4 x 189 um
+   * - `rse_bank routing 1, route 8 <rse_bank_route_1.rst>`_
+     - 0a297af
+     - detailed route (see the record)
+     - +47.4
+     - 0
+     - +6.9
+     - 0 after 5 iterations (derating 0.35)
+     - 11,915, 1,430, 924, 48, 15, 15, 13 after iterations 0 to 6
+     - 110.4 x 189 um
 
 Other records
 -------------
@@ -94,7 +103,8 @@ Other records
    * - `function checks 1 <function_checks_1.rst>`_, `2 <function_checks_2.rst>`_, `3 <function_checks_3.rst>`_
      - bench, coverage and mutant runs, and the reasons for each survivor
    * - `kitimat_rse clock tree 1 <kitimat_rse_cts_1.rst>`_
-     - trial trees of the top and the partition clock trunk
+     - trial trees of the top and the partition clock trunk; scratch runs 7 and 8 (chains by clock group, spread
+       placement) with their global-route probes
    * - `layout checks 1 <layout_checks_1.rst>`_
      - clamp, layout and UPF checks on the placed databases, and their bad inputs
    * - `flat timing 1 <flat_timing_1.rst>`_

@@ -13,9 +13,10 @@ The bank partition after placement (110 x 189 um, 47760fc), with its line memori
 its port band, holding the egress line buffer and its read logic, along the north edge.
 
 **The design is not signed off.** Both levels are placed with scan stitched and have clock trees. The partition routes
-globally without overflow, and its detailed routing has not completed yet. The top has been taken through its clock tree
-only on trial partition views. The whole sign-off run, the top's routing and the final-netlist runs of the project's own
-checks are still to come.
+globally without overflow, and its detailed routing (route 8) came down to 13 markers after seven iterations and is still
+running (see below). The top has been taken through its clock tree only on partition views written before detailed
+routing, and its global route still overflows in the middle of the strip. The whole sign-off run, the top's routing and
+the final-netlist runs of the project's own checks are still to come.
 
 ## Targets and results
 
@@ -25,8 +26,10 @@ checks are still to come.
 | sustained rate, 64 ranks on one line | 1000 | 1000 | bench `test=same_line` |
 | core clock, partition | 1.25 ns at SS, placed WNS no worse than -62 ps | WNS +165 ps, TNS 0, hold +9.6 ps (ideal clocks) | [rse_bank placement 1](runs/rse_bank_place_1.rst) (612de89) |
 | core clock, top | as above | WNS +15.4 ps, TNS 0, hold +11.4 ps (ideal clocks) | [top placement 2](runs/kitimat_rse_place_2.rst), run 4 (8ebed51) |
-| core clock, partition after the tree | 1.25 ns at SS and FF | WNS +92.4 ps, TNS 0, hold +7.5 ps at global route | [rse_bank routing 1](runs/rse_bank_route_1.rst), route 6 (0704bba) |
-| partition routing | no overflow before detailed routing | 0 overflow after 4 iterations | [rse_bank routing 1](runs/rse_bank_route_1.rst), route 6 (0704bba) |
+| core clock, partition after the tree | 1.25 ns at SS and FF | WNS +47.4 ps, TNS 0, hold +6.9 ps at global route | [rse_bank routing 1](runs/rse_bank_route_1.rst), route 8 (0a297af) |
+| partition routing | no overflow before detailed routing, no DRC markers | 0 overflow after 5 iterations at a 0.35 derating; 13 markers after 7 detailed iterations, run not finished | [rse_bank routing 1](runs/rse_bank_route_1.rst), route 8 (0a297af) |
+| top routing | no overflow before detailed routing | 44,094 overflowed tracks before iterations (scratch views) | [top clock tree 1](runs/kitimat_rse_cts_1.rst), run 8 |
+| hold after the tree, top | no misses | +9.0 ps with 11,222 hold buffers (scratch views) | [top clock tree 1](runs/kitimat_rse_cts_1.rst), run 8 |
 | partition clock insertion | 200 ps | 269 ps at SS, 187 ps at FF (mean at the flops) | [rse_bank routing 1](runs/rse_bank_route_1.rst) |
 | partition pins ahead of the top's flops | by the partition's insertion | 271 to 283 ps at SS, 150 to 183 ps at FF (trial) | [top clock tree 1](runs/kitimat_rse_cts_1.rst) |
 | partition utilization | 54% routed | 48.8% placed | [rse_bank placement 1](runs/rse_bank_place_1.rst) |
@@ -35,7 +38,7 @@ checks are still to come.
 | SLVT share | at most 28% of cells | partition 11.5% placed | [rse_bank placement 1](runs/rse_bank_place_1.rst) |
 | cells per partition | about 24,000 (estimate) | 29,939 at synthesis, LANES = 4 | [rse_bank sizing](runs/rse_bank_sizing.rst) |
 | cells of the top's own | about 16,000 (estimate) | 50,841 at synthesis at dee7207 (46,891 without buffers and ties) | [top placement 1](runs/kitimat_rse_place_1.rst) |
-| scan chains | at most 1,000 flops, within 10% | partition 8 x 728 or 729; top 13 x 912 on clk, 271 on pclk, 80 on tck | placement runs |
+| scan chains | at most 1,000 flops, within 10% | partition 8 x 728 or 729; top 13 x 958 or 959 on clk, 271 on pclk, 80 on tck; ordered clock group by clock group | route 8; top run 8 |
 | mutants | 26 of 30 and 14 of 20 | top 29/30 and 18/20, partition 29/30 and 20/20 | CI from a fresh clone at 47760fc (20 minutes) |
 | bench, all runs | under 15 s of simulation | 14.9 to 17.3 s, machine loaded | [function checks 3](runs/function_checks_3.rst) |
 | coverage | 90% of lines and branches | top 96.3% and 95.0%, partition 98.4% and 98.4% | CI from a fresh clone at 47760fc |
@@ -94,10 +97,16 @@ Icarus Verilog, Verilator 5, KLayout with its Python module (`$PYTHON_EXE`) and 
 
 ## Open items
 
-- The partition's detailed routing, fill, extraction and GDS, and then its whole sign-off run in every mode at both corners.
+- The partition's detailed routing: route 8 left 13 markers on M3 to M5 after seven iterations, and each further
+  iteration takes about 8 minutes; the run was still going when these lines were written, so the partition has no routed
+  database, fill, extraction or GDS from committed files yet, and its whole sign-off run in every mode at both corners
+  has not been made. Detailed routing has no iteration limit in the flow yet.
+- The top's global route overflows by 44,094 tracks before any iteration (run 8, scratch views), on M2, M4 and M6 in the
+  middle of the strip, where the 128 staging slots' metadata flops and the 64 pool entries, each with a clock gate of its
+  own, are placed bit-sliced around their read multiplexers. Spreading the placement halved it from 94,405. The top's
+  routing waits for a change to the strip's plan for those registers; that change may touch their RTL.
 - The top's views from the routed partition, and the top's placement, clock tree, routing and GDS on them, then its whole
-  sign-off run. The top's trial clock tree left 159 hold misses (-42.8 ps) and -112.9 ps of setup, on paths whose
-  constraints and wires have since been fixed (see the run record).
+  sign-off run.
 - The partition's clock insertion is 269 ps at SS against the target of 200 ps, because its 277 clock gates add a level that
   the ungated flops are balanced to. The top makes up for it by delaying its own tree to about 720 ps.
 - The project's own checks on the final data: clamp check, layout check (routed utilization against 54%), UPF check, flat
@@ -114,4 +123,5 @@ Icarus Verilog, Verilator 5, KLayout with its Python module (`$PYTHON_EXE`) and 
 - Four mutants survive at 47760fc (one in the partition, three in the top). Two are equivalent to the design and two act only
   on inputs that the interface forbids, so no test within the interface can catch them ([function checks 3](runs/function_checks_3.rst)).
 - The bench's eight runs took 14.9 to 17.3 s of simulation with the machine loaded (load average 10 to 15), against 15 s.
-- RTL is not frozen yet.
+- RTL is not frozen yet: the top's routing has not run, and the fix for its congestion may change the staging metadata's
+  and the pool's registers.
