@@ -628,11 +628,23 @@ module kitimat_rse
     .scan_out   (bank_scan_out[3])
   );
 
+`ifndef SYNTHESIS
+  // The checks wait for the first reset: before it the reset synchronizer's
+  // output and every register hold whatever they powered up with, which a
+  // simulation with random initial values shows.
+  bit reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check that power-off flushes staging only after every issued beat has left
   always_ff @(posedge clk) begin
-    if (core_rst_n) begin
+    if (reset_seen && core_rst_n) begin
       assert (!flush || (issue_valid == '0 && beat_valid == '0));
     end
   end
+`endif
 
 endmodule

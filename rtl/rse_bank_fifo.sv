@@ -163,12 +163,24 @@ module rse_bank_fifo
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks wait for the first reset: before it the reset synchronizer's
+  // output and every register hold whatever they powered up with, which a
+  // simulation with random initial values shows.
+  bit reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Never reserve more lines than the FIFO and the output register hold
-  assert property (@(posedge clk) disable iff (!reset_n)
+  assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
     !(reserve && !pop && (used == USED_W'(CAPACITY))));
 
   // Never write a line into an occupied entry
-  assert property (@(posedge clk) disable iff (!reset_n)
+  assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
     !(write && entry_valid[tail]));
+`endif
 
 endmodule

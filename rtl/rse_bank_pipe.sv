@@ -322,23 +322,35 @@ module rse_bank_pipe
   assign done_tag = stage5_tag;
   assign done_data = stage5_word;
 
+`ifndef SYNTHESIS
+  // The checks wait for the first reset: before it the reset synchronizer's
+  // output and every register hold whatever they powered up with, which a
+  // simulation with random initial values shows.
+  bit reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Read and write never meet on one macro
   for (genvar beat = 0; beat < BEATS; beat++) begin : g_port_check
-    assert property (@(posedge clk) disable iff (!reset_n)
+    assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
       !(stage0_valid && (stage0_index == 2'(beat)) && ram_write[beat]));
   end
 
   // A flit's beats arrive back to back with one header
-  assert property (@(posedge clk) disable iff (!reset_n)
+  assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
     !stage0_valid || stage0_first || (stage1_valid && (stage0_line == stage1_line) && (stage0_tag == stage1_tag)
       && (stage0_fmt == stage1_fmt)));
 
   // Beat index advances by one beat every BEAT_CYCLES cycles
-  assert property (@(posedge clk) disable iff (!reset_n)
+  assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
     !stage0_valid || stage0_first || (stage0_index == (stage0_part ? stage1_index : stage1_index + 2'd1)));
 
   // Rank counts are 1 to 64
-  assert property (@(posedge clk) disable iff (!reset_n)
+  assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
     !stage0_valid || ((stage0_ranks != '0) && (stage0_ranks <= RANKS_W'(64))));
+`endif
 
 endmodule

@@ -291,12 +291,24 @@ module rse_egress
 
   assign egress_empty = (lines == '0);
 
+`ifndef SYNTHESIS
+  // The checks wait for the first reset: before it the reset synchronizer's
+  // output and every register hold whatever they powered up with, which a
+  // simulation with random initial values shows.
+  bit reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check that a line in flight always finds room and that its bank still offers it
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!skid_push || !skid_valid[skid_tail]);
       assert ((line_ready & ~line_valid) == '0);
     end
   end
+`endif
 
 endmodule

@@ -146,9 +146,20 @@ module rse_ingress
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks wait for the first reset: before it the reset synchronizer's
+  // output and every register hold whatever they powered up with, which a
+  // simulation with random initial values shows.
+  bit reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check slot ownership
   always_ff @(posedge clk) begin
-    if (rst_n && !flush) begin
+    if (reset_seen && rst_n && !flush) begin
       assert (!flit_valid || spare_valid);
       assert ((release_valid & (release_valid - 1'b1)) == '0);
       assert (!release_any || !free_mask[release_one]);
@@ -157,5 +168,6 @@ module rse_ingress
       assert (!drop_valid || !spare_valid || drop_slot != spare_slot);
     end
   end
+`endif
 
 endmodule

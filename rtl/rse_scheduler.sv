@@ -142,12 +142,24 @@ module rse_scheduler
 
   assign release_valid = pending_valid & release_turn;
 
+`ifndef SYNTHESIS
+  // The checks wait for the first reset: before it the reset synchronizer's
+  // output and every register hold whatever they powered up with, which a
+  // simulation with random initial values shows.
+  bit reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check window room and slot returns
   always_ff @(posedge clk) begin
-    if (rst_n && !flush) begin
+    if (reset_seen && rst_n && !flush) begin
       assert (!insert || window_room);
       assert (!last_read || !pending_valid || release_turn);
     end
   end
+`endif
 
 endmodule

@@ -357,11 +357,23 @@ module rse_staging
     assign slot_next[s] = next;
   end
 
+`ifndef SYNTHESIS
+  // The checks wait for the first reset: before it the reset synchronizer's
+  // output and every register hold whatever they powered up with, which a
+  // simulation with random initial values shows.
+  bit reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check that every insert finds a free window entry
   always_ff @(posedge clk) begin
-    if (rst_n && !flush) begin
+    if (reset_seen && rst_n && !flush) begin
       assert ((insert_valid & ~window_room) == '0);
     end
   end
+`endif
 
 endmodule
