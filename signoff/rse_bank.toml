@@ -41,3 +41,10 @@ input_ns = [0.0, 0.7]
 output_ns = [0.0, 0.7]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# The partition's test_mode pin is part of its port list in the specification and is read by nothing inside: its
+# clock gates take scan_en as their test enable, and test_mode acts at the top, on the clamps.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode is a port of the partition's interface; inside the partition no logic needs it, since the clock gates' test enable is scan_en"
