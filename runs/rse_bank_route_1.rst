@@ -203,5 +203,10 @@ the logic column, the chains run clock group by clock group in 20 um windows, an
      - about an hour each
      - 26 and 42 minutes
 
+Route 8's detailed routing then held 13 markers (2 on M4 and 11 on M5: metal spacing, shorts and end-of-line keep-outs)
+through iterations 6 to 10, each of about 8 minutes, and the flow set no limit before the 64th iteration, so the run was
+stopped after about three hours without writing a database. Route 9 (from 6e1bfa0's detailed-routing stage on route 8's
+global route) stops after seven iterations and writes the markers that are left to ``5_2_route_drc.rpt``.
+
 The first placement with the deeper band put 256 of the 683 port registers (the ``beat_data`` inputs) below the old 20 um
 line, which the floorplan check reported; the check now follows the specification's band.

@@ -109,5 +109,8 @@ Other records
      - clamp, layout and UPF checks on the placed databases, and their bad inputs
    * - `flat timing 1 <flat_timing_1.rst>`_
      - flat timing and clock report across both levels on the placed netlists, and their bad inputs
+   * - `rse_bank sign-off preview 1 <signoff_partition_1.rst>`_
+     - netlist checks of sign-off (size, equiv, rtl, structure, crossings, gate simulation) on the partition's global-route
+       database, the assertions armed before reset, and the gate simulation's 16 passes after the fix
    * - `gate-level simulations 1 <gate_simulations_1.rst>`_
      - scan flush, four-state power-off and reset simulations on the placed netlists, and their bad inputs

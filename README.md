@@ -13,10 +13,10 @@ The bank partition after placement (110 x 189 um, 47760fc), with its line memori
 its port band, holding the egress line buffer and its read logic, along the north edge.
 
 **The design is not signed off.** Both levels are placed with scan stitched and have clock trees. The partition routes
-globally without overflow, and its detailed routing (route 8) came down to 13 markers after seven iterations and is still
-running (see below). The top has been taken through its clock tree only on partition views written before detailed
-routing, and its global route still overflows in the middle of the strip. The whole sign-off run, the top's routing and
-the final-netlist runs of the project's own checks are still to come.
+globally without overflow; its detailed routing came down to 13 markers in seven iterations (route 8) and is being
+rebuilt from committed files with an iteration limit (route 9). The top has been taken through its clock tree only on
+partition views written before detailed routing, and its global route still overflows in the middle of the strip. The
+whole sign-off run, the top's routing and the final-netlist runs of the project's own checks are still to come.
 
 ## Targets and results
 
@@ -27,7 +27,7 @@ the final-netlist runs of the project's own checks are still to come.
 | core clock, partition | 1.25 ns at SS, placed WNS no worse than -62 ps | WNS +165 ps, TNS 0, hold +9.6 ps (ideal clocks) | [rse_bank placement 1](runs/rse_bank_place_1.rst) (612de89) |
 | core clock, top | as above | WNS +15.4 ps, TNS 0, hold +11.4 ps (ideal clocks) | [top placement 2](runs/kitimat_rse_place_2.rst), run 4 (8ebed51) |
 | core clock, partition after the tree | 1.25 ns at SS and FF | WNS +47.4 ps, TNS 0, hold +6.9 ps at global route | [rse_bank routing 1](runs/rse_bank_route_1.rst), route 8 (0a297af) |
-| partition routing | no overflow before detailed routing, no DRC markers | 0 overflow after 5 iterations at a 0.35 derating; 13 markers after 7 detailed iterations, run not finished | [rse_bank routing 1](runs/rse_bank_route_1.rst), route 8 (0a297af) |
+| partition routing | no overflow before detailed routing, no DRC markers | 0 overflow after 5 iterations at a 0.35 derating; 13 markers after 7 detailed iterations (held through 11) | [rse_bank routing 1](runs/rse_bank_route_1.rst), route 8 (0a297af) |
 | top routing | no overflow before detailed routing | 44,094 overflowed tracks before iterations (scratch views) | [top clock tree 1](runs/kitimat_rse_cts_1.rst), run 8 |
 | hold after the tree, top | no misses | +9.0 ps with 11,222 hold buffers (scratch views) | [top clock tree 1](runs/kitimat_rse_cts_1.rst), run 8 |
 | partition clock insertion | 200 ps | 269 ps at SS, 187 ps at FF (mean at the flops) | [rse_bank routing 1](runs/rse_bank_route_1.rst) |
@@ -39,6 +39,7 @@ the final-netlist runs of the project's own checks are still to come.
 | cells per partition | about 24,000 (estimate) | 29,939 at synthesis, LANES = 4 | [rse_bank sizing](runs/rse_bank_sizing.rst) |
 | cells of the top's own | about 16,000 (estimate) | 50,841 at synthesis at dee7207 (46,891 without buffers and ties) | [top placement 1](runs/kitimat_rse_place_1.rst) |
 | scan chains | at most 1,000 flops, within 10% | partition 8 x 728 or 729; top 13 x 958 or 959 on clk, 271 on pclk, 80 on tck; ordered clock group by clock group | route 8; top run 8 |
+| gate simulation, partition netlists in the top's RTL | every bench test, random and all-ones initial values | 16 of 16 (8 tests, synthesized and global-route netlists), BIST on all 28 macros passing | [rse_bank sign-off preview 1](runs/signoff_partition_1.rst) (2248478) |
 | mutants | 26 of 30 and 14 of 20 | top 29/30 and 18/20, partition 29/30 and 20/20 | CI from a fresh clone at 47760fc (20 minutes) |
 | bench, all runs | under 15 s of simulation | 14.9 to 17.3 s, machine loaded | [function checks 3](runs/function_checks_3.rst) |
 | coverage | 90% of lines and branches | top 96.3% and 95.0%, partition 98.4% and 98.4% | CI from a fresh clone at 47760fc |
@@ -97,10 +98,11 @@ Icarus Verilog, Verilator 5, KLayout with its Python module (`$PYTHON_EXE`) and 
 
 ## Open items
 
-- The partition's detailed routing: route 8 left 13 markers on M3 to M5 after seven iterations, and each further
-  iteration takes about 8 minutes; the run was still going when these lines were written, so the partition has no routed
-  database, fill, extraction or GDS from committed files yet, and its whole sign-off run in every mode at both corners
-  has not been made. Detailed routing has no iteration limit in the flow yet.
+- The partition's detailed routing: route 8 held 13 markers on M4 and M5 from its seventh to its eleventh iteration and
+  was stopped without a database. Route 9 rebuilds it from committed files with a limit of seven iterations; until it
+  is in, the partition has no routed database, fill, extraction or GDS from committed files, and no whole sign-off run in
+  any mode. Its markers are still to be looked at and cleared.
+- BIST and JTAG on the top's netlist: the sign-off gate simulation has run only with the top as RTL.
 - The top's global route overflows by 44,094 tracks before any iteration (run 8, scratch views), on M2, M4 and M6 in the
   middle of the strip, where the 128 staging slots' metadata flops and the 64 pool entries, each with a clock gate of its
   own, are placed bit-sliced around their read multiplexers. Spreading the placement halved it from 94,405. The top's
