@@ -140,5 +140,12 @@ placement peaks at 61% before the tree and halves the overflow, which stays on t
    M6             1334973        345585           25.89%             8 /  0 / 3953
    M7             1216662         30162            2.48%             1 /  1 /  4
 
+Run 8 after its tree (cells green; the partitions below the strip are drawn as their abstracts), written from the tree
+database by ``scripts/layout_picture.py``: the cells still gather in the west and middle of the strip and leave its east
+third nearly empty.
+
+.. image:: ../doc/images/kitimat_rse_cts_run8.png
+   :width: 500
+
 The flow now places the top as run 8 did. The overflow left is still far above what overflow iterations have cleared on
 this design, so the top's routing waits for a change to the strip's plan for the slot metadata and the pool.
