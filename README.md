@@ -40,9 +40,9 @@ whole sign-off run, the top's routing and the final-netlist runs of the project'
 | cells of the top's own | about 16,000 (estimate) | 50,841 at synthesis at dee7207 (46,891 without buffers and ties) | [top placement 1](runs/kitimat_rse_place_1.rst) |
 | scan chains | at most 1,000 flops, within 10% | partition 8 x 728 or 729; top 13 x 958 or 959 on clk, 271 on pclk, 80 on tck; ordered clock group by clock group | route 8; top run 8 |
 | gate simulation, partition netlists in the top's RTL | every bench test, random and all-ones initial values | 16 of 16 (8 tests, synthesized and global-route netlists), BIST on all 28 macros passing | [rse_bank sign-off preview 1](runs/signoff_partition_1.rst) (2248478) |
-| mutants | 26 of 30 and 14 of 20 | top 29/30 and 18/20, partition 29/30 and 20/20 | CI from a fresh clone at 47760fc (20 minutes) |
+| mutants | 26 of 30 and 14 of 20 | top 29/30 and 18/20, partition 29/30 and 20/20 | CI from a fresh clone at 1b2799c with an empty HOME (23 minutes) |
 | bench, all runs | under 15 s of simulation | 14.9 to 17.3 s, machine loaded | [function checks 3](runs/function_checks_3.rst) |
-| coverage | 90% of lines and branches | top 96.3% and 95.0%, partition 98.4% and 98.4% | CI from a fresh clone at 47760fc |
+| coverage | 90% of lines and branches | top 96.3% and 95.0%, partition 98.4% and 98.4% | CI from a fresh clone at 1b2799c |
 
 The partition's timing is taken with its clocks ideal. The top's timing uses the partition's view with a trial clock tree
 (265 to 387 ps of insertion at SS) and the top's own clocks ideal. The SRAM views are typical-only, with a 10% derate, so
@@ -122,7 +122,7 @@ Icarus Verilog, Verilator 5, KLayout with its Python module (`$PYTHON_EXE`) and 
   OpenSTA leaves 204 registers unclocked, and the shift mode, where OpenSTA disables the clock gates' clock arc with the
   test enable held high. The sign-off tool reads clock-gate views without that condition.
 - The partition is 25% above its estimate with LANES = 4. LANES = 2 would come nearer but halves the rate.
-- Four mutants survive at 47760fc (one in the partition, three in the top). Two are equivalent to the design and two act only
+- Four mutants survive at 47760fc, and the same four at 1b2799c (one in the partition, three in the top). Two are equivalent to the design and two act only
   on inputs that the interface forbids, so no test within the interface can catch them ([function checks 3](runs/function_checks_3.rst)).
 - The bench's eight runs took 14.9 to 17.3 s of simulation with the machine loaded (load average 10 to 15), against 15 s.
 - RTL is not frozen yet: the top's routing has not run, and the fix for its congestion may change the staging metadata's
