@@ -26,8 +26,8 @@ RTL bench had never used. Every run stopped at 1 ns, before the reset synchroniz
 armed as soon as their module's synchronized reset read high. The same bench built from the RTL alone with random initial
 values (Verilator ``--x-initial unique``, ``+verilator+rand+reset+1`` and ``+2``) stopped the same way, in the partition's
 FIFO, so the cause was the checks and not the netlist. Each module's checks now wait until its reset has been seen low
-once (2248478, simulation only). The RTL bench then passed workload, same_line, power, resets and jtag from two seeds with
-random and all-ones initial values, and the partition's synthesized netlist came out the same apart from file paths.
+once (2248478, simulation only). The RTL bench then passed from seeds 1 and 2: workload, power, resets and jtag with all-ones
+initial values (``+verilator+rand+reset+1``), and workload, same_line and power with random ones (``+2``), and the partition's synthesized netlist came out the same apart from file paths.
 
 Second run (gate simulation only, after 2248478)::
 
