@@ -119,6 +119,12 @@ of the tree database at the flow's derating (0.25 on M2 to M7) that stops before
      - +9.0
      - -136.5
      - 44,094
+   * - 9 (density 0.35, routability-driven, 2248478)
+     - 5,120
+     - 11,705
+     - +5.3
+     - -127.7
+     - 33,299
 
 In both runs the worst setup path is the one listed above, ``scan_in[43]`` to ``u_bank3`` over an unbuffered 420 um input
 wire, which repair at global routing breaks up. The partition pins lead the top's registers by 241 to 255 ps at SS and
@@ -147,5 +153,6 @@ third nearly empty.
 .. image:: ../doc/images/kitimat_rse_cts_run8.png
    :width: 500
 
-The flow now places the top as run 8 did. The overflow left is still far above what overflow iterations have cleared on
+Run 9 at a target density of 0.35 spread the cells to about x = 375 um (bins up to 53% before the tree) and left 33,299
+overflowed tracks (M2 10,041, M4 20,422, M6 2,556). The flow now places the top as run 9 did. The overflow left is still far above what overflow iterations have cleared on
 this design, so the top's routing waits for a change to the strip's plan for the slot metadata and the pool.

@@ -12,8 +12,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 # overflows. With 0.68 and no routability mode the top's logic gathered in the
 # west and middle of the strip (98% of a 25 um bin after the tree, the strip's
 # east third almost empty), and a global route of the tree database overflowed
-# by 94,405 tracks before any iteration; at 0.45 with routability 44,094
-# (runs/kitimat_rse_cts_1.rst, run 8).
+# by 94,405 tracks before any iteration; with routability 44,094 at 0.45 and
+# 33,299 at 0.35 (runs/kitimat_rse_cts_1.rst, runs 8 and 9).
 source $::env(PROJECT_ROOT)/flow/kitimat_rse/backend.tcl
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
 global_placement -density $place_density -pad_left 1 -pad_right 1 -routability_driven

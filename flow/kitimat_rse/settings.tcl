@@ -58,7 +58,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7*}
 set min_routing_layer M2
 set min_clock_layer M4
 set max_routing_layer M7
-set place_density 0.45
+set place_density 0.35
 
 # Scan
 set scan_flop_map {

@@ -28,7 +28,7 @@ whole sign-off run, the top's routing and the final-netlist runs of the project'
 | core clock, top | as above | WNS +15.4 ps, TNS 0, hold +11.4 ps (ideal clocks) | [top placement 2](runs/kitimat_rse_place_2.rst), run 4 (8ebed51) |
 | core clock, partition after the tree | 1.25 ns at SS and FF | WNS +47.4 ps, TNS 0, hold +6.9 ps at global route | [rse_bank routing 1](runs/rse_bank_route_1.rst), route 8 (0a297af) |
 | partition routing | no overflow before detailed routing, no DRC markers | 0 overflow after 5 iterations at a 0.35 derating; 13 markers after 7 detailed iterations (held through 11) | [rse_bank routing 1](runs/rse_bank_route_1.rst), route 8 (0a297af) |
-| top routing | no overflow before detailed routing | 44,094 overflowed tracks before iterations (scratch views) | [top clock tree 1](runs/kitimat_rse_cts_1.rst), run 8 |
+| top routing | no overflow before detailed routing | 33,299 overflowed tracks before iterations (scratch views) | [top clock tree 1](runs/kitimat_rse_cts_1.rst), run 9 |
 | hold after the tree, top | no misses | +9.0 ps with 11,222 hold buffers (scratch views) | [top clock tree 1](runs/kitimat_rse_cts_1.rst), run 8 |
 | partition clock insertion | 200 ps | 269 ps at SS, 187 ps at FF (mean at the flops) | [rse_bank routing 1](runs/rse_bank_route_1.rst) |
 | partition pins ahead of the top's flops | by the partition's insertion | 271 to 283 ps at SS, 150 to 183 ps at FF (trial) | [top clock tree 1](runs/kitimat_rse_cts_1.rst) |
@@ -103,9 +103,9 @@ Icarus Verilog, Verilator 5, KLayout with its Python module (`$PYTHON_EXE`) and 
   is in, the partition has no routed database, fill, extraction or GDS from committed files, and no whole sign-off run in
   any mode. Its markers are still to be looked at and cleared.
 - BIST and JTAG on the top's netlist: the sign-off gate simulation has run only with the top as RTL.
-- The top's global route overflows by 44,094 tracks before any iteration (run 8, scratch views), on M2, M4 and M6 in the
+- The top's global route overflows by 33,299 tracks before any iteration (run 9, scratch views), on M2, M4 and M6 in the
   middle of the strip, where the 128 staging slots' metadata flops and the 64 pool entries, each with a clock gate of its
-  own, are placed bit-sliced around their read multiplexers. Spreading the placement halved it from 94,405. The top's
+  own, are placed bit-sliced around their read multiplexers. Spreading the placement (routability mode, target density 0.35) brought it down from 94,405. The top's
   routing waits for a change to the strip's plan for those registers; that change may touch their RTL.
 - The top's views from the routed partition, and the top's placement, clock tree, routing and GDS on them, then its whole
   sign-off run.
