@@ -9,7 +9,23 @@ source $::env(PROJECT_ROOT)/flow/$level/corners.tcl
 source $::env(PROJECT_ROOT)/flow/$level/tree_constraints.tcl
 
 # Fill the rows
-filler_placement $fill_cells
+# The filler placer fills each threshold-voltage implant with its own flavour
+# (DPL-0050 otherwise), so the level's list, named in the regular flavour, is
+# repeated for each other flavour that the netlist uses.
+set flavours {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName] -> flavour]} {
+    dict set flavours $flavour 1
+  }
+}
+set fillers $fill_cells
+foreach flavour [dict keys $flavours] {
+  foreach cell $fill_cells {
+    lappend fillers [regsub {_R$} $cell _$flavour]
+  }
+}
+puts "Fillers: $fillers"
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
@@ -18,7 +34,9 @@ check_placement -verbose
 # same parasitics.
 source $::env(KIT_SET_RC)
 extract_parasitics -ext_model_file $::env(KIT_RCX_RULES)
-set final [file rootname $::env(STAGE_OUT)]
+# The stage writes its database as 6_final.odb.partial and renames it when it
+# ends; the side files take the final name at once.
+regsub {\.odb(\.partial)?$} $::env(STAGE_OUT) {} final
 write_spef $final\_slow.spef
 file copy -force $final\_slow.spef $final\_fast.spef
 read_spef -corner slow $final\_slow.spef

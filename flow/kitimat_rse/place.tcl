@@ -13,7 +13,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 # west and middle of the strip (98% of a 25 um bin after the tree, the strip's
 # east third almost empty), and a global route of the tree database overflowed
 # by 94,405 tracks before any iteration; with routability 44,094 at 0.45 and
-# 33,299 at 0.35 (runs/kitimat_rse_cts_1.rst, runs 8 and 9).
+# 33,299 at 0.35 (runs/kitimat_rse_cts_1.rst, runs 8 and 9), whose east
+# fifth stayed empty (see settings.tcl).
 source $::env(PROJECT_ROOT)/flow/kitimat_rse/backend.tcl
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
 global_placement -density $place_density -pad_left 1 -pad_right 1 -routability_driven

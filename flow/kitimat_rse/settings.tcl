@@ -58,7 +58,11 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7*}
 set min_routing_layer M2
 set min_clock_layer M4
 set max_routing_layer M7
-set place_density 0.35
+# The strip's cells fill 23% of its rows after placement (28% with the placer's
+# one-site padding) and 26.5% after the tree (scratch run 9). At 0.35 the placer
+# packed x = 0 to 350 um to 31-35% a 25 x 20 um bin and left x = 375 to 485 um
+# empty, so a target near the padded mean spreads the logic over the whole strip.
+set place_density 0.30
 
 # Scan
 set scan_flop_map {
