@@ -29,22 +29,25 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
+# Write the database, the netlist and the DEF for streaming
+# extract_parasitics drops the router's patches (minimum-area and via-enclosure
+# fixes), so everything that the GDS and sign-off read is written before it.
+# The stage writes its database as 6_final.odb.partial and make renames it when
+# the stage ends; the side files take the final name at once.
+regsub {\.odb(\.partial)?$} $::env(STAGE_OUT) {} final
+write_db $::env(STAGE_OUT)
+write_verilog $final.v
+write_def $final.def
+
 # Extract with the kit's rules
 # ASAP7 ships one set of extraction rules, so the slow and fast files hold the
 # same parasitics.
 source $::env(KIT_SET_RC)
 extract_parasitics -ext_model_file $::env(KIT_RCX_RULES)
-# The stage writes its database as 6_final.odb.partial and renames it when it
-# ends; the side files take the final name at once.
-regsub {\.odb(\.partial)?$} $::env(STAGE_OUT) {} final
 write_spef $final\_slow.spef
 file copy -force $final\_slow.spef $final\_fast.spef
 read_spef -corner slow $final\_slow.spef
 read_spef -corner fast $final\_fast.spef
-
-# Write the netlist and the DEF for streaming
-write_verilog $final.v
-write_def $final.def
 
 # Report timing on extracted parasitics
 set report $::env(STAGE_REPORTS)/6_final_timing.rpt
@@ -56,5 +59,3 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -dig
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 puts [exec head -3 $report]
-
-write_db $::env(STAGE_OUT)

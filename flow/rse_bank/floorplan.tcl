@@ -101,14 +101,20 @@ set pin_high [expr {$die_width - $macro_width - $macro_halo}]
 set strap_width [dict get $strap_m5 -width]
 set strap_step [expr {$strap_width + [dict get $strap_m5 -spacing]}]
 set strap_pitch [dict get $strap_m5 -pitch]
-set clearance [expr {0.04 + 0.012}]
+# pdngen centres each strap on its offset, the ground strap first and the
+# power strap one step later. A strap wider than 0.024 um needs 0.072 um to
+# its neighbour (the M5 spacing table), and the pin is 0.024 um wide. With the
+# strap taken as starting at its offset and 0.04 um of spacing, route 9 left
+# eleven pins 0.048 um from a ground strap, where the router could not meet the
+# rule (three of them shorted to the strap).
+set clearance [expr {0.072 + 0.012}]
 set usable {}
 foreach track [[$block findTrackGrid [[ord::get_db_tech] findLayer $pin_layer_north]] getGridX] {
   set x [expr {$track / double($dbu)}]
   if {$x < $pin_low || $x > $pin_high} {
     continue
   }
-  set phase [expr {fmod($x - [dict get $strap_m5 -offset], $strap_pitch)}]
+  set phase [expr {fmod($x - [dict get $strap_m5 -offset] + $strap_width / 2, $strap_pitch)}]
   set free 1
   foreach edge [list 0.0 $strap_step $strap_pitch] {
     if {$phase > $edge - $clearance && $phase < $edge + $strap_width + $clearance} {

@@ -11,10 +11,13 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # Build the cell grid with block pins on M6
+# The M5 straps run to the die edges: ended at the core's edge, they left the
+# rail on the core's north edge without vias, and route 9's sign-off read 2.0%
+# of ground drop in the top row.
 define_pdn_grid -name core -pins $grid_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 {*}$strap_m5
+add_pdn_stripe -grid core -layer M5 {*}$strap_m5 -extend_to_boundary
 add_pdn_stripe -grid core -layer M6 {*}$strap_m6
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
