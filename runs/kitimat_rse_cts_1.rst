@@ -156,3 +156,43 @@ third nearly empty.
 Run 9 at a target density of 0.35 spread the cells to about x = 375 um (bins up to 53% before the tree) and left 33,299
 overflowed tracks (M2 10,041, M4 20,422, M6 2,556). The flow now places the top as run 9 did. The overflow left is still far above what overflow iterations have cleared on
 this design, so the top's routing waits for a change to the strip's plan for the slot metadata and the pool.
+
+Run 10: the routed partition's views and a global route
+-------------------------------------------------------
+
+Run 10 (``make top-cts`` at 86fb1e7, 8 threads) is the first top run on partition views written from the routed and
+extracted partition (route 9's ``6_final.odb`` with its SPEF, one corner a session), with the placement target lowered
+from 0.35 to 0.30. Scratch run 9's strip rows held 23% cell area after placement (28% with the placer's one-site padding)
+and 26.5% after the tree, and at 0.35 the placer filled x = 0 to 350 um to 31 to 35% a 25 x 20 um bin and left x = 375
+to 485 um empty. At 0.30 the logic reaches x = 400 um (bins of 26 to 38% up to there); x = 425 to 485 um stays nearly
+empty::
+
+   y280:  27  28  27  24  30  33  36  28  28  22  22  33  37  34  33  23   1   4   0   0
+   y260:  15  19  28  27  29  30  29  30  31  27  30  38  37  30  31  26  11   2   0   0
+   y240:   2   9  24  29  30  28  27  28  31  28  29  32  29  28  27  18   8   0   0   0
+
+Run 10 after its tree, written from the tree database by ``scripts/layout_picture.py`` (cells green; the streaming step
+found no cell view for the partitions, so their outlines are not drawn below the strip):
+
+.. image:: ../doc/images/kitimat_rse_cts_run10.png
+
+After the tree: 74,167 cells in the strip (26.8% of its rows), 5,631 hold endpoints before repair (608 from ports, worst
+-172 ps; 2,581 from registers, worst -132 ps), 12,080 hold buffers, hold WNS +7.4 ps, setup WNS -92.8 ps and TNS -360 ps,
+all on scan inputs of ``u_bank3`` over the long input wire that repair at global routing breaks up. The partition pins
+lead the top's registers by 246 to 250 ps at SS.
+
+The global route of this tree database (``flow/common/route_global.tcl`` into a scratch folder, 6 threads, derating 0.25)
+took 19 overflow iterations and 25 minutes and ended with no overflow::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             2147048        799489           37.24%             0 /  0 /  0
+   M3             2658706        882634           33.20%             0 /  0 /  0
+   M4             2030704        692198           34.09%             0 /  0 /  0
+   M5             2005591        391870           19.54%             0 /  0 /  0
+   M6             1334973        321879           24.11%             0 /  0 /  0
+   M7             1216662         54064            4.44%             0 /  0 /  0
+   Total         11393684       3142134           27.58%             0 /  0 /  0
+
+Repair on the routed estimates (77,786 nets) was still running when this record was written, so the slack after global
+routing and detailed routing are not known. The partition views will change once route 10 (new floorplan) is routed, and
+the top's placement reruns from legalization on them.

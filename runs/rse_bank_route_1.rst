@@ -210,3 +210,39 @@ global route) stops after seven iterations and writes the markers that are left 
 
 The first placement with the deeper band put 256 of the 683 port registers (the ``beat_data`` inputs) below the old 20 um
 line, which the floorplan check reported; the check now follows the specification's band.
+
+Route 9: bounded detailed routing, finish and GDS
+-------------------------------------------------
+
+Route 9 (``make bank-gds`` at 8f4ae74, 8 threads) repeated route 8's global route and ran seven detailed-routing
+iterations in about three hours, ending with the same 13 markers as route 8 (``5_2_route_drc.rpt``): 11 on M5 at the north
+pins, where a ground strap ends 0.048 um from the pin's track (metal spacing, three shorts, two end-of-line keep-outs), and 2
+on M4 where ``u_ram0.read_data[0]`` and ``u_ram3.read_data[0]`` pass the corner of the macro above.
+
+The finishing stage then stopped on ``[ERROR DPL-0050] No fillers found for LVTN``: the filler list named only
+regular-Vt cells, and the filler placer fills each Vt implant with its own flavour. It now repeats the list for each
+flavour that the netlist uses (86fb1e7). Its side files took the name ``6_final.odb.def`` from the database's temporary
+name, which the GDS step did not find; they are now named from the stage's output (86fb1e7).
+
+Timing on the extracted route 9 database (``reports/6_final_timing.rpt``)::
+
+   worst slack max 58.88
+   worst slack min 4.45
+   tns max 0.00
+
+Whole sign-off of this database: `rse_bank sign-off 1 <signoff_partition_2.rst>`_. It found three causes that need a new
+floorplan, and one that needed only the finishing stage:
+
+- The pin placement took each M5 strap to start at its offset, but pdngen centres it there, and allowed 0.04 um of spacing
+  where the spacing table asks 0.072 um beside a strap wider than 0.024 um. Eleven pins stood 0.048 um from a ground strap.
+  The floorplan now keeps 0.084 um from the pin's centre to the strap as placed (24d5184).
+- The M5 straps ended at the core's north edge, so the ground rail on that edge got no vias: 2.0065% of ground drop in the
+  top row against 0.4%. The straps now run to the die edges (24d5184). On the new floorplan 30 of the 42 straps reach the
+  north edge and carry the rail's vias; pdngen stops the other 12 short of a nearby pin.
+- Two pins over the slow-corner slew limit (0.358 ns at ``u_pipe.stage2_data[74]$_DFF_P_/D``, limit 0.32 ns), not yet
+  repaired.
+- ``extract_parasitics`` drops the router's patches, and the stage wrote the database and DEF after it: 14,308 minimum-area
+  markers on M2 and 10,854 V1 enclosure markers came from that. The stage now writes them before extraction (24d5184).
+
+Route 10 is that floorplan from synthesis to GDS, still running when this record was written (at 24d5184, in a second
+checkout so that the top's run kept its partition views).

@@ -89,6 +89,24 @@ counts from detailed routing.
      - 0 after 5 iterations (derating 0.35)
      - 11,915, 1,430, 924, 48, 15, 15, 13 after iterations 0 to 6
      - 110.4 x 189 um
+   * - `rse_bank routing 1, route 9 <rse_bank_route_1.rst>`_
+     - 8f4ae74 (finished at 86fb1e7 and 24d5184)
+     - GDS, extracted
+     - +58.9
+     - 0
+     - +4.5
+     - 0 after 5 iterations (derating 0.35)
+     - 13 after 7 iterations; sign-off routing 13, drc pass once finished at 24d5184
+     - 110.4 x 189 um
+   * - `kitimat_rse clock tree 1, run 10 <kitimat_rse_cts_1.rst>`_
+     - 86fb1e7
+     - global route (scratch folder), repair
+     - -92.8 after the tree
+     - -360 after the tree
+     - +7.4 after the tree
+     - 0 after 19 iterations (derating 0.25)
+     - not run
+     - 485 x 335 um, strip rows 26.8% after the tree
 
 Other records
 -------------
@@ -103,8 +121,8 @@ Other records
    * - `function checks 1 <function_checks_1.rst>`_, `2 <function_checks_2.rst>`_, `3 <function_checks_3.rst>`_
      - bench, coverage and mutant runs, and the reasons for each survivor
    * - `kitimat_rse clock tree 1 <kitimat_rse_cts_1.rst>`_
-     - trial trees of the top and the partition clock trunk; scratch runs 7 and 8 (chains by clock group, spread
-       placement) with their global-route probes
+     - trial trees of the top and the partition clock trunk; scratch runs 7 to 9 (chains by clock group, spread
+       placement) with their global-route probes, and run 10 on the routed partition's views with its global route
    * - `layout checks 1 <layout_checks_1.rst>`_
      - clamp, layout and UPF checks on the placed databases, and their bad inputs
    * - `flat timing 1 <flat_timing_1.rst>`_
@@ -112,5 +130,8 @@ Other records
    * - `rse_bank sign-off preview 1 <signoff_partition_1.rst>`_
      - netlist checks of sign-off (size, equiv, rtl, structure, crossings, gate simulation) on the partition's global-route
        database, the assertions armed before reset, and the gate simulation's 16 passes after the fix
+   * - `rse_bank sign-off 1 <signoff_partition_2.rst>`_
+     - the first whole sign-off of the partition on route 9, and the routing, drc, lvs, ir and electrical checks after the
+       finishing stage's fix
    * - `gate-level simulations 1 <gate_simulations_1.rst>`_
      - scan flush, four-state power-off and reset simulations on the placed netlists, and their bad inputs
