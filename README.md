@@ -12,11 +12,13 @@ eight 128x64 staging and four 64x64 descriptor register files in the top.
 The bank partition after placement (110 x 189 um, 47760fc), with its line memories flush with the west and east edges and
 its port band, holding the egress line buffer and its read logic, along the north edge.
 
-**The design is not signed off.** Both levels are placed with scan stitched and have clock trees. The partition routes
-globally without overflow; its detailed routing came down to 13 markers in seven iterations (route 8) and is being
-rebuilt from committed files with an iteration limit (route 9). The top has been taken through its clock tree only on
-partition views written before detailed routing, and its global route still overflows in the middle of the strip. The
-whole sign-off run, the top's routing and the final-netlist runs of the project's own checks are still to come.
+**The design is not signed off.** The partition is routed and streamed to GDS from committed files (route 9: +58.9 ps
+setup and +4.5 ps hold on extracted parasitics), and its first whole sign-off run
+([rse_bank sign-off 1](runs/signoff_partition_2.rst)) passes 22 checks, among them slack, equivalence, gate simulation,
+crossings and power, and fails on 13 routing markers at the north pins and the macros' corners, 2.0% ground drop in the
+north row and two slew misses; each stands in `signoff/pending`. The floorplan fix for the first two (route 10) was still
+routing when this was written. The top has its clock tree on the routed partition's views and routes globally without
+overflow after 19 iterations (run 10); its detailed routing, GDS and sign-off are still to come.
 
 ## Targets and results
 
@@ -26,10 +28,10 @@ whole sign-off run, the top's routing and the final-netlist runs of the project'
 | sustained rate, 64 ranks on one line | 1000 | 1000 | bench `test=same_line` |
 | core clock, partition | 1.25 ns at SS, placed WNS no worse than -62 ps | WNS +165 ps, TNS 0, hold +9.6 ps (ideal clocks) | [rse_bank placement 1](runs/rse_bank_place_1.rst) (612de89) |
 | core clock, top | as above | WNS +15.4 ps, TNS 0, hold +11.4 ps (ideal clocks) | [top placement 2](runs/kitimat_rse_place_2.rst), run 4 (8ebed51) |
-| core clock, partition after the tree | 1.25 ns at SS and FF | WNS +47.4 ps, TNS 0, hold +6.9 ps at global route | [rse_bank routing 1](runs/rse_bank_route_1.rst), route 8 (0a297af) |
-| partition routing | no overflow before detailed routing, no DRC markers | 0 overflow after 5 iterations at a 0.35 derating; 13 markers after 7 detailed iterations (held through 11) | [rse_bank routing 1](runs/rse_bank_route_1.rst), route 8 (0a297af) |
-| top routing | no overflow before detailed routing | 33,299 overflowed tracks before iterations (scratch views) | [top clock tree 1](runs/kitimat_rse_cts_1.rst), run 9 |
-| hold after the tree, top | no misses | +9.0 ps with 11,222 hold buffers (scratch views) | [top clock tree 1](runs/kitimat_rse_cts_1.rst), run 8 |
+| core clock, partition after the tree | 1.25 ns at SS and FF | WNS +58.9 ps, TNS 0, hold +4.5 ps extracted; sign-off slack passes (+53.0 / +4.5 ps) | [rse_bank sign-off 1](runs/signoff_partition_2.rst), route 9 |
+| partition routing | no overflow before detailed routing, no DRC markers | 0 overflow after 5 iterations at a 0.35 derating; 13 markers after 7 detailed iterations; sign-off drc passes, routing fails on the 13 | [rse_bank routing 1](runs/rse_bank_route_1.rst), route 9 (8f4ae74, finished at 24d5184) |
+| top routing | no overflow before detailed routing | 0 after 19 iterations at a 0.25 derating, on the routed partition's views | [top clock tree 1](runs/kitimat_rse_cts_1.rst), run 10 (86fb1e7) |
+| hold after the tree, top | no misses | +7.4 ps with 12,080 hold buffers; setup -92.8 ps on scan inputs to `u_bank3` before global routing | [top clock tree 1](runs/kitimat_rse_cts_1.rst), run 10 (86fb1e7) |
 | partition clock insertion | 200 ps | 269 ps at SS, 187 ps at FF (mean at the flops) | [rse_bank routing 1](runs/rse_bank_route_1.rst) |
 | partition pins ahead of the top's flops | by the partition's insertion | 271 to 283 ps at SS, 150 to 183 ps at FF (trial) | [top clock tree 1](runs/kitimat_rse_cts_1.rst) |
 | partition utilization | 54% routed | 48.8% placed | [rse_bank placement 1](runs/rse_bank_place_1.rst) |
@@ -40,9 +42,9 @@ whole sign-off run, the top's routing and the final-netlist runs of the project'
 | cells of the top's own | about 16,000 (estimate) | 50,841 at synthesis at dee7207 (46,891 without buffers and ties) | [top placement 1](runs/kitimat_rse_place_1.rst) |
 | scan chains | at most 1,000 flops, within 10% | partition 8 x 728 or 729; top 13 x 958 or 959 on clk, 271 on pclk, 80 on tck; ordered clock group by clock group | route 8; top run 8 |
 | gate simulation, partition netlists in the top's RTL | every bench test, random and all-ones initial values | 16 of 16 (8 tests, synthesized and global-route netlists), BIST on all 28 macros passing | [rse_bank sign-off preview 1](runs/signoff_partition_1.rst) (2248478) |
-| mutants | 26 of 30 and 14 of 20 | top 29/30 and 18/20, partition 29/30 and 20/20 | CI from a fresh clone at 1b2799c with an empty HOME (23 minutes) |
+| mutants | 26 of 30 and 14 of 20 | top 29/30 and 18/20, partition 29/30 and 20/20 | CI from a fresh clone at 24d5184 with an empty HOME (23 minutes) |
 | bench, all runs | under 15 s of simulation | 14.9 to 17.3 s, machine loaded | [function checks 3](runs/function_checks_3.rst) |
-| coverage | 90% of lines and branches | top 96.3% and 95.0%, partition 98.4% and 98.4% | CI from a fresh clone at 1b2799c |
+| coverage | 90% of lines and branches | top 96.3% and 95.0%, partition 98.4% and 98.4% | CI from a fresh clone at 24d5184 |
 
 The partition's timing is taken with its clocks ideal. The top's timing uses the partition's view with a trial clock tree
 (265 to 387 ps of insertion at SS) and the top's own clocks ideal. The SRAM views are typical-only, with a 10% derate, so
@@ -98,17 +100,19 @@ Icarus Verilog, Verilator 5, KLayout with its Python module (`$PYTHON_EXE`) and 
 
 ## Open items
 
-- The partition's detailed routing: route 8 held 13 markers on M4 and M5 from its seventh to its eleventh iteration and
-  was stopped without a database. Route 9 rebuilds it from committed files with a limit of seven iterations; until it
-  is in, the partition has no routed database, fill, extraction or GDS from committed files, and no whole sign-off run in
-  any mode. Its markers are still to be looked at and cleared.
+- The partition's sign-off misses (`signoff/pending`, [rse_bank sign-off 1](runs/signoff_partition_2.rst)): 13 routing
+  markers, 11 of them where north pins stood 0.048 um from a ground strap (three shorts, which LVS reports), 2 at the
+  macros' corners; 2.0065% ground drop in the north row, whose rail had no vias; two pins over the slow-corner slew limit
+  (0.358 ns against 0.32 ns). 24d5184 moves the pins clear of the straps and runs the straps to the die edges; its route
+  (route 10) had not finished when this was written, and the slew misses have no fix yet. No `runs/signoff.csv` row is
+  recorded for the partition yet.
 - BIST and JTAG on the top's netlist: the sign-off gate simulation has run only with the top as RTL.
-- The top's global route overflows by 33,299 tracks before any iteration (run 9, scratch views), on M2, M4 and M6 in the
-  middle of the strip, where the 128 staging slots' metadata flops and the 64 pool entries, each with a clock gate of its
-  own, are placed bit-sliced around their read multiplexers. Spreading the placement (routability mode, target density 0.35) brought it down from 94,405. The top's
-  routing waits for a change to the strip's plan for those registers; that change may touch their RTL.
-- The top's views from the routed partition, and the top's placement, clock tree, routing and GDS on them, then its whole
-  sign-off run.
+- The top's detailed routing, fill, extraction and GDS, then its whole sign-off run. Run 10's global route has no
+  overflow; its repair on routed estimates had not finished when this was written, and the partition views it uses come
+  from route 9, so the top reruns from legalization on route 10's views. The strip's east 60 um is still nearly empty
+  at a placement target of 0.30. After repair on the global route, setup missed by 377 ps on seven scan inputs of
+  `u_bank3`, which come from ports on the west edge over about 420 um and are timed in the flow at the core clock; the
+  flow's constraints do not yet time them as the shift mode does.
 - The partition's clock insertion is 269 ps at SS against the target of 200 ps, because its 277 clock gates add a level that
   the ungated flops are balanced to. The top makes up for it by delaying its own tree to about 720 ps.
 - The project's own checks on the final data: clamp check, layout check (routed utilization against 54%), UPF check, flat
@@ -122,8 +126,8 @@ Icarus Verilog, Verilator 5, KLayout with its Python module (`$PYTHON_EXE`) and 
   OpenSTA leaves 204 registers unclocked, and the shift mode, where OpenSTA disables the clock gates' clock arc with the
   test enable held high. The sign-off tool reads clock-gate views without that condition.
 - The partition is 25% above its estimate with LANES = 4. LANES = 2 would come nearer but halves the rate.
-- Four mutants survive at 47760fc, and the same four at 1b2799c (one in the partition, three in the top). Two are equivalent to the design and two act only
+- Four mutants survive at 47760fc, and the same four at 24d5184 (one in the partition, three in the top). Two are equivalent to the design and two act only
   on inputs that the interface forbids, so no test within the interface can catch them ([function checks 3](runs/function_checks_3.rst)).
 - The bench's eight runs took 14.9 to 17.3 s of simulation with the machine loaded (load average 10 to 15), against 15 s.
-- RTL is not frozen yet: the top's routing has not run, and the fix for its congestion may change the staging metadata's
-  and the pool's registers.
+- RTL is not frozen yet. The top's global route no longer asks for an RTL change to the staging metadata or the pool,
+  but the freeze waits for the top's detailed routing and the final-netlist simulations.
