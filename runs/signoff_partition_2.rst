@@ -47,3 +47,24 @@ What is left is the 13 markers of detailed routing (11 at the north pins, 2 at t
 the north row, and two slew misses. The first two need the new floorplan of 24d5184 (see `rse_bank routing 1, route 9
 <rse_bank_route_1.rst>`_); its route 10 had not finished when this record was written. The slew misses have no fix yet.
 The record row was not written, since the run signed nothing off. Each miss stands in ``signoff/pending``.
+
+Route 10 (24d5184)
+------------------
+
+Route 10 is the partition from synthesis to GDS on 24d5184's floorplan (pins 0.084 um from the M5 straps, straps to the die
+edges), built by ``make bank-gds`` in a second checkout at 8 threads. Detailed routing left 11,741 / 1,366 / 827 / 48 / 8 /
+8 / 2 / 2 markers after iterations 0 to 7; extracted timing setup +100.2 ps, hold +2.65 ps. Whole sign-off,
+``signoff run -j 8 --record`` (1,161 s; the checkout had no locked limits beside it, so lock was not compared)::
+
+   PASS  24 checks, among them lvs 7 of 7, ir 2 of 2, drc 3 of 3, slack, gatesim 16 of 16, mutants
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 2 pins over; worst u_pipe.stage2_data[74]$_DFF_P_/D 0.3424 ns (at most 0.32),
+                _39103_/Y 0.3299 ns (at most 0.32)
+   FAIL  routing      5 of 6 items passed
+           fail rules/Metal_Spacing/M4: 2: inst:u_ram1.u_macro and u_ram0.read_data[0] at 16.708 84.312 um,
+                inst:u_ram2.u_macro and u_ram3.read_data[0] at 93.668 84.312 um
+   figures: setup_slack_ns=0.10685 hold_slack_ns=0.002649 cell_area_um2=5194 wire_length_um=2.8983e+05 power_mw=40.74
+   SIGNOFF FAIL rse_bank (not signed off): 24 passed; failed: routing, electrical
+
+Its figures are the row in ``runs/signoff.csv``. The north-pin markers, the shorts and the ground drop are gone; the two
+M4 markers at the macros' corners and the two slew misses remain, each in ``signoff/pending``.
