@@ -16,8 +16,8 @@ its port band, holding the egress line buffer and its read logic, along the nort
 setup and +4.5 ps hold on extracted parasitics), and its first whole sign-off run
 ([rse_bank sign-off 1](runs/signoff_partition_2.rst)) passes 22 checks, among them slack, equivalence, gate simulation,
 crossings and power, and fails on 13 routing markers at the north pins and the macros' corners, 2.0% ground drop in the
-north row and two slew misses; each stands in `signoff/pending`. The floorplan fix for the first two (route 10) was still
-routing when this was written. The top has its clock tree on the routed partition's views and routes globally without
+north row and two slew misses; each stands in `signoff/pending`. On 24d5184's floorplan, route 10's sign-off passes 24 checks
+(lvs, ir and drc among them) and fails only on 2 M4 markers at the macros' corners and the two slew pins. The top has its clock tree on the routed partition's views and routes globally without
 overflow after 19 iterations (run 10); its detailed routing, GDS and sign-off are still to come.
 
 ## Targets and results
@@ -103,9 +103,9 @@ Icarus Verilog, Verilator 5, KLayout with its Python module (`$PYTHON_EXE`) and 
 - The partition's sign-off misses (`signoff/pending`, [rse_bank sign-off 1](runs/signoff_partition_2.rst)): 13 routing
   markers, 11 of them where north pins stood 0.048 um from a ground strap (three shorts, which LVS reports), 2 at the
   macros' corners; 2.0065% ground drop in the north row, whose rail had no vias; two pins over the slow-corner slew limit
-  (0.358 ns against 0.32 ns). 24d5184 moves the pins clear of the straps and runs the straps to the die edges; its route
-  (route 10) had not finished when this was written, and the slew misses have no fix yet. No `runs/signoff.csv` row is
-  recorded for the partition yet.
+  (0.358 ns against 0.32 ns). 24d5184 moves the pins clear of the straps and runs the straps to the die edges; route 10
+  on it leaves the 2 M4 markers and the two slew pins (0.342 ns), which have no fix yet; its figures are in
+  `runs/signoff.csv`.
 - BIST and JTAG on the top's netlist: the sign-off gate simulation has run only with the top as RTL.
 - The top's detailed routing, fill, extraction and GDS, then its whole sign-off run. Run 10's global route has no
   overflow; its repair on routed estimates had not finished when this was written, and the partition views it uses come
