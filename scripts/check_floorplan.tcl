@@ -194,14 +194,17 @@ set m4_pitch [lindex [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] g
 dict for {column members} $columns {
   set members [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $members]
   set stacked [expr {[llength $members] == 2}]
-  # The column may stand up to one M4 track above the core's edge, because
+  set gap {}
+  # The column may stand up to one M4 track above the core's edge, and the
+  # north macro up to one track above the gap that the settings ask, because
   # the floorplan puts the macros' pins on the M4 tracks.
   if {$stacked} {
     set rise [expr {[[[lindex $members 0] getBBox] yMin] - [$core yMin]}]
-    set stacked [expr {$rise >= 0 && $rise < $m4_pitch
-      && [[[lindex $members 1] getBBox] yMin] == [[[lindex $members 0] getBBox] yMax]}]
+    set gap [expr {[[[lindex $members 1] getBBox] yMin] - [[[lindex $members 0] getBBox] yMax]}]
+    set gap_wanted [expr {int(round($macro_gap_y * $dbu))}]
+    set stacked [expr {$rise >= 0 && $rise < $m4_pitch && $gap >= $gap_wanted && $gap < $gap_wanted + $m4_pitch}]
   }
-  result macros.stack $stacked "$column column of [llength $members] stacked from the south edge of the core"
+  result macros.stack $stacked "$column column of [llength $members] stacked from the south edge of the core[expr {$gap ne {} ? " with [um $gap] um between" : ""}]"
 }
 
 # Check the keep-outs around the macros

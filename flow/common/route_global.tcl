@@ -20,7 +20,7 @@ global_route -congestion_iterations $congestion_iterations \
 
 # Repair on routed wire estimates
 estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $slew_margin -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 if {[llength [info procs clear_clamp_nets]]} {

@@ -23,6 +23,11 @@ set partition_pad_limit 24
 # Timing repair margins in ps
 set setup_margin 20
 set hold_margin 10
+# Slew and capacitance margin of the repair on routed estimates, in percent
+# At 10%, route 10 of the partition left two pins at 0.342 and 0.330 ns after
+# extraction against the slow-corner limit of 0.32 ns: detailed routes ran up to
+# 19% slower than the estimate that repair had held to 0.288 ns.
+set slew_margin 20
 # Hold repair at the top takes more buffers than the default 20% of cells
 # allows, because every input port and partition pin is timed against a
 # 700 ps tree with 5% derates.

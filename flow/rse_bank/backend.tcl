@@ -17,6 +17,11 @@ set clock_leaf_pattern clkbuf_leaf_*
 # partition alone.
 set setup_margin 20
 set hold_margin 8
+# Slew and capacitance margin of the repair on routed estimates, in percent
+# At 10%, route 10 of the partition left two pins at 0.342 and 0.330 ns after
+# extraction against the slow-corner limit of 0.32 ns: detailed routes ran up to
+# 19% slower than the estimate that repair had held to 0.288 ns.
+set slew_margin 20
 
 # Global routing
 # At 0.15 global routing passed every layer at 10 to 44% use and left detailed

@@ -52,7 +52,7 @@ dict for {beat slot} $macro_slots {
   }
   set name [lindex $matches 0]
   set x [expr {$column eq "west" ? 0.0 : $die_width - $macro_width}]
-  set y [expr {$pin_track * ceil(($core_inset_y + ($row eq "south" ? 0.0 : $macro_height)) / $pin_track - 1e-6)}]
+  set y [expr {$pin_track * ceil(($core_inset_y + ($row eq "south" ? 0.0 : $macro_height + $macro_gap_y)) / $pin_track - 1e-6)}]
   place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
   puts "macro u_ram$beat: $name at ($x, $y) $orient"
 }

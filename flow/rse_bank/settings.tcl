@@ -13,6 +13,11 @@ set utilization_target 54.0
 # Line memories
 set macro_master fakeram_256x128
 set macro_halo 2.0
+# Gap between the two macros of a column, four M4 tracks
+# Abutted, the north macro's lowest pin (rd_out[0], 0.048 um above its edge)
+# stood 0.048 um from the south macro's M4 obstruction, and the M4 table asks
+# 0.072 um beside wide metal: route 10 kept one marker at each column's joint.
+set macro_gap_y 0.192
 # Beat k lives in u_ram<k>. The west column is mirrored so that every macro faces the logic column.
 set macro_slots {
   0 {west north MY}
