@@ -12,10 +12,12 @@ UPF_DB ?= $(CHECK_TOP_DB)
 UPF_FILE ?= upf/kitimat_rse.upf
 CLAMP_DB ?= $(CHECK_TOP_DB)
 LAYOUT_TOP_DB ?= $(CHECK_TOP_DB)
+SCAN_INPUT_DB ?= $(CHECK_BANK_DB)
 LAYOUT_BANK_DB ?= $(CHECK_BANK_DB)
 CLAMP_LIBS ?= $(KIT_SS_LIBS)
 
-.PHONY: upf-check upf-check-bad clamp-check clamp-check-bad layout-check layout-check-bad
+.PHONY: upf-check upf-check-bad clamp-check clamp-check-bad layout-check layout-check-bad scan-input-check \
+  scan-input-check-bad
 
 # Power intent
 upf-check: $(UPF_DB) $(UPF_FILE)
@@ -119,3 +121,29 @@ layout-check-bad: $(LAYOUT_BANK_DB) $(LAYOUT_TOP_DB) $(LAYOUT_CASES)
 	$(call layout_bad_case,square,$(LAYOUT_BANK_DB),$(CHECKS_CASES)/kitimat_rse_layout_square.odb,^FAIL aspect: )
 	$(call layout_bad_case,missing,$(LAYOUT_BANK_DB),$(CHECKS_CASES)/missing.odb,^FAIL input: )
 	@echo "layout check failed on every bad input as expected"
+
+# Partition scan inputs
+# The top's functional constraints leave the setup of the partitions' scan
+# inputs to the shift mode; this check holds the partition to that reason.
+scan-input-check scan-input-check-bad: export CHECK_LIBS = $(KIT_SS_LIBS)
+
+scan-input-check: $(SCAN_INPUT_DB)
+	@mkdir -p $(CHECKS_OUT)
+	@echo "== partition scan inputs on $(SCAN_INPUT_DB)"
+	CHECK_DB=$(SCAN_INPUT_DB) $(CHECKS_OPENROAD) scripts/check_scan_inputs.tcl 2>&1 | tee $(CHECKS_OUT)/scan_input_check.log
+
+$(CHECKS_CASES)/rse_bank_scan_input.odb: $(SCAN_INPUT_DB) tests/cases/rse_bank_scan_input_bad.tcl
+	@mkdir -p $(CHECKS_CASES)
+	CASE_IN=$(SCAN_INPUT_DB) CASE_OUT=$@.partial $(CHECKS_OPENROAD) tests/cases/rse_bank_scan_input_bad.tcl
+	@mv $@.partial $@
+
+scan-input-check-bad: $(CHECKS_CASES)/rse_bank_scan_input.odb
+	@echo "== partition scan inputs with a data pin on scan_in[0] and a cut scan enable, expected to fail"
+	! CHECK_DB=$< $(CHECKS_OPENROAD) scripts/check_scan_inputs.tcl > $(CHECKS_CASES)/scan_input.log 2>&1
+	grep -E '^FAIL scan_in\[0\]: reaches .*/D \(SDFH' $(CHECKS_CASES)/scan_input.log
+	grep -E '^FAIL .*/SE: not driven from scan_en' $(CHECKS_CASES)/scan_input.log
+	@echo "== partition scan inputs with a missing database, expected to fail"
+	! CHECK_DB=$(CHECKS_CASES)/missing.odb $(CHECKS_OPENROAD) scripts/check_scan_inputs.tcl \
+	  > $(CHECKS_CASES)/scan_input_missing.log 2>&1
+	grep -F 'FAIL input' $(CHECKS_CASES)/scan_input_missing.log
+	@echo "scan input check failed on every bad input as expected"

@@ -85,6 +85,13 @@ set_input_delay {*}$jtag -min 0 [get_ports {scan_in[14]}]
 set_output_delay {*}$jtag -max 10000 [get_ports {scan_out[14]}]
 set_output_delay {*}$jtag -min 0 [get_ports {scan_out[14]}]
 
+# Partition scan inputs
+# Each reaches only scan inputs of flops whose scan enable is the partition's
+# scan_en, which is 0 here, but the partition's timing view cannot carry that
+# case analysis. Their setup is timed in the shift mode and their hold stays
+# timed here. make scan-input-check proves the structure on the partition.
+set_false_path -setup -to [get_pins {u_bank*/scan_in[*]}]
+
 # Resets
 # The input delays count from the clock edge itself, not from the registers'
 # mean arrival: the bound below ignores clock latency, but a reference pin's
