@@ -121,12 +121,24 @@ $(BANK_BUILD)/5_2_route.inputs: FORCE $(BANK_BUILD)/5_1_grt.odb flow/common/rout
 $(BANK_BUILD)/5_2_route.odb: $(BANK_BUILD)/5_2_route.inputs
 	$(call bank_stage,flow/common/route_detail.tcl,$(BANK_BUILD)/5_1_grt.odb)
 
+# Repair on extracted parasitics, with the changed nets routed again
+$(BANK_BUILD)/5_3_eco.inputs: FORCE $(BANK_BUILD)/5_2_route.odb flow/common/extract.tcl flow/common/eco.tcl $(BANK_SETTINGS) \
+  $(BANK_CORNERS) constraints/$(BANK)/func.sdc
+	$(call content_stamp,$(filter-out FORCE,$^))
+
+$(BANK_BUILD)/5_3_eco.odb: export ECO_SPEF = $(BANK_BUILD)/5_2_route.spef
+$(BANK_BUILD)/5_3_eco.odb: $(BANK_BUILD)/5_3_eco.inputs
+	@mkdir -p $(BANK_LOGS)
+	STAGE_IN=$(BANK_BUILD)/5_2_route.odb EXTRACT_SPEF=$(ECO_SPEF) LEVEL=$(BANK) \
+	  $(OPENROAD_RUN) flow/common/extract.tcl > $(BANK_LOGS)/5_2_extract.log 2>&1
+	$(call bank_stage,flow/common/eco.tcl,$(BANK_BUILD)/5_2_route.odb)
+
 # Fill, extraction, netlist and GDS
-$(BANK_BUILD)/6_final.inputs: FORCE $(BANK_BUILD)/5_2_route.odb flow/common/finish.tcl $(BANK_SETTINGS) $(BANK_CORNERS) constraints/$(BANK)/func.sdc
+$(BANK_BUILD)/6_final.inputs: FORCE $(BANK_BUILD)/5_3_eco.odb flow/common/finish.tcl $(BANK_SETTINGS) $(BANK_CORNERS) constraints/$(BANK)/func.sdc
 	$(call content_stamp,$(filter-out FORCE,$^))
 
 $(BANK_BUILD)/6_final.odb: $(BANK_BUILD)/6_final.inputs
-	$(call bank_stage,flow/common/finish.tcl,$(BANK_BUILD)/5_2_route.odb)
+	$(call bank_stage,flow/common/finish.tcl,$(BANK_BUILD)/5_3_eco.odb)
 
 # The finishing stage writes these beside its database
 $(addprefix $(BANK_BUILD)/6_final,_slow.spef _fast.spef .v .def): $(BANK_BUILD)/6_final.odb ;
@@ -134,7 +146,7 @@ $(addprefix $(BANK_BUILD)/6_final,_slow.spef _fast.spef .v .def): $(BANK_BUILD)/
 $(BANK_BUILD)/6_final.gds: $(BANK_BUILD)/6_final.odb
 	$(call stream_gds,$(BANK_BUILD)/6_final.def,$(BANK_MACRO_LEF),$@,$(BANK))
 
-.PHONY: bank-synth bank-floorplan bank-place bank-timing bank-check bank-check-bad bank-early bank-cts bank-grt bank-route bank-final bank-gds
+.PHONY: bank-synth bank-floorplan bank-place bank-timing bank-check bank-check-bad bank-early bank-cts bank-grt bank-route bank-eco bank-final bank-gds
 bank-synth: $(BANK_BUILD)/1_synth.v
 bank-floorplan: $(BANK_BUILD)/2_3_pdn.odb
 bank-place: $(BANK_BUILD)/3_3_place_dp.odb
@@ -142,6 +154,7 @@ bank-timing: $(BANK_REPORTS)/3_timing.rpt
 bank-cts: $(BANK_BUILD)/4_cts.odb
 bank-grt: $(BANK_BUILD)/5_1_grt.odb
 bank-route: $(BANK_BUILD)/5_2_route.odb
+bank-eco: $(BANK_BUILD)/5_3_eco.odb
 bank-final: $(BANK_BUILD)/6_final.odb
 bank-gds: $(BANK_BUILD)/6_final.gds
 
@@ -184,7 +197,7 @@ early: bank-early
 CI_OUT := build/ci
 SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-model ci-function ci-flow ci-bank-function ci-top-function ci-top-early
+.PHONY: ci ci-model ci-function ci-flow ci-bank-function ci-top-function ci-top-early ci-scan-input
 ci:
 	$(MAKE) --no-print-directory ci-model
 	$(MAKE) --no-print-directory -j2 ci-function ci-flow
@@ -204,7 +217,11 @@ ci-top-function: ci-bank-function
 	@echo "== kitimat_rse: $(SIGNOFF_CI_CHECKS)"
 	signoff run -j 4 signoff/kitimat_rse.toml --only $(SIGNOFF_CI_CHECKS) --out $(CI_OUT)/kitimat_rse
 
-ci-flow: bank-place bank-timing bank-check bank-check-bad bank-early ci-top-early
+ci-flow: bank-place bank-timing bank-check bank-check-bad bank-early ci-scan-input ci-top-early
+
+ci-scan-input: bank-place
+	$(MAKE) --no-print-directory scan-input-check scan-input-check-bad SCAN_INPUT_DB=$(BANK_BUILD)/3_3_place_dp.odb \
+	  CHECKS_OUT=$(CI_OUT)/checks
 
 ci-top-early: $(TOP_BUILD)/1_synth.v
 	@echo "== kitimat_rse: early sign-off of the synthesized netlist"

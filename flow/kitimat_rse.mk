@@ -21,23 +21,34 @@ TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/$(TOP_SCRIPTS)/config.mk \
   WORK_HOME=$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)"
 TOP_RESULTS := $(TOP_FLOW)/results/asap7/$(TOP)/base
 
-# Partition views come from the routed partition
-# Scratch runs can take them from an earlier stage with BANK_VIEW_SOURCE,
-# BANK_VIEW_SPEF empty and BANK_VIEW_CLOCK_TREE = 0, which builds a trial tree.
+# Partition views
+# The top is placed, clocked and routed on views of the partition's clock-tree
+# database, so that it does not wait for the partition's detailed routing. From
+# its power grid on, the partition's abstract blocks M1 to M6 over the whole
+# outline and its pins stay where the floorplan put them, so that abstract is
+# the routed partition's too. The finishing stage, sign-off and hand-off take
+# the views of the routed and extracted partition, and the finishing stage
+# first checks that the two abstracts are the same.
+BANK_EARLY_SOURCE ?= $(BANK_BUILD)/4_cts.odb
+BANK_EARLY := $(TOP_BUILD)/views_early
+BANK_EARLY_LEF := $(PROJECT_ROOT)/$(BANK_EARLY)/rse_bank.lef
+BANK_EARLY_SLOW := $(PROJECT_ROOT)/$(BANK_EARLY)/rse_bank_slow.lib
+BANK_EARLY_FAST := $(PROJECT_ROOT)/$(BANK_EARLY)/rse_bank_fast.lib
 BANK_VIEW_SOURCE ?= $(BANK_BUILD)/6_final.odb
 BANK_VIEW_SPEF ?= $(BANK_BUILD)/6_final_slow.spef
-BANK_VIEW_CLOCK_TREE ?= 1
-export BANK_VIEW_LEF := $(PROJECT_ROOT)/$(TOP_BUILD)/views/rse_bank.lef
-export BANK_VIEW_SLOW := $(PROJECT_ROOT)/$(TOP_BUILD)/views/rse_bank_slow.lib
+BANK_VIEW_LEF := $(PROJECT_ROOT)/$(TOP_BUILD)/views/rse_bank.lef
+BANK_VIEW_SLOW := $(PROJECT_ROOT)/$(TOP_BUILD)/views/rse_bank_slow.lib
 BANK_VIEW_TYPICAL := $(TOP_BUILD)/views/rse_bank_typical.lib
-export BANK_VIEW_FAST := $(PROJECT_ROOT)/$(TOP_BUILD)/views/rse_bank_fast.lib
+BANK_VIEW_FAST := $(PROJECT_ROOT)/$(TOP_BUILD)/views/rse_bank_fast.lib
+TOP_EARLY_VIEWS = BANK_VIEW_LEF=$(BANK_EARLY_LEF) BANK_VIEW_SLOW=$(BANK_EARLY_SLOW) BANK_VIEW_FAST=$(BANK_EARLY_FAST)
+TOP_FINAL_VIEWS = BANK_VIEW_LEF=$(BANK_VIEW_LEF) BANK_VIEW_SLOW=$(BANK_VIEW_SLOW) BANK_VIEW_FAST=$(BANK_VIEW_FAST)
 
-# Run one openroad stage: script, input, output
+# Run one openroad stage: script, input, partition views (the early ones unless given)
 define top_stage
 	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
 	@echo "== $(TOP) $(notdir $(basename $@))"
 	@start=$$(date +%s); \
-	TOP_IN=$(2) TOP_OUT=$@.partial TOP_REPORTS=$(TOP_REPORTS) \
+	$(or $(3),$(TOP_EARLY_VIEWS)) TOP_IN=$(2) TOP_OUT=$@.partial TOP_REPORTS=$(TOP_REPORTS) \
 	  LEVEL=$(TOP) STAGE_IN=$(2) STAGE_OUT=$@.partial STAGE_REPORTS=$(TOP_REPORTS) \
 	  $(OPENROAD_RUN) $(1) 2>&1 | tee $(TOP_LOGS)/$(notdir $(basename $@)).log; \
 	echo "$(notdir $@): $$(( $$(date +%s) - start )) s" | tee -a $(TOP_LOGS)/runtime.txt
@@ -61,11 +72,29 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.inputs
 
 # Partition views
 # Each corner is written in a session of its own.
-BANK_VIEW_RUN = ABSTRACT_IN=$(BANK_VIEW_SOURCE) ABSTRACT_SPEF=$(BANK_VIEW_SPEF) ABSTRACT_CLOCK_TREE=$(BANK_VIEW_CLOCK_TREE) \
-  ABSTRACT_SDC=constraints/$(BANK)/func.sdc ABSTRACT_CLOCK_PORTS=clk $(OPENROAD_RUN) flow/common/abstract.tcl
+BANK_ABSTRACT = ABSTRACT_SDC=constraints/$(BANK)/func.sdc ABSTRACT_CLOCK_PORTS=clk $(OPENROAD_RUN) flow/common/abstract.tcl
+BANK_EARLY_RUN = ABSTRACT_IN=$(BANK_EARLY_SOURCE) ABSTRACT_SPEF= ABSTRACT_CLOCK_TREE=1 $(BANK_ABSTRACT)
+BANK_VIEW_RUN = ABSTRACT_IN=$(BANK_VIEW_SOURCE) ABSTRACT_SPEF=$(BANK_VIEW_SPEF) ABSTRACT_CLOCK_TREE=1 $(BANK_ABSTRACT)
 
+# Early views, on placement parasitics
+$(TOP_BUILD)/views_early.inputs: FORCE $(BANK_EARLY_SOURCE) flow/common/abstract.tcl constraints/$(BANK)/func.sdc
+	$(call content_stamp,$(filter-out FORCE,$^))
+
+$(BANK_EARLY_SLOW) $(BANK_EARLY_SLOW:.lib=.insertion) $(BANK_EARLY_LEF) &: $(TOP_BUILD)/views_early.inputs
+	@mkdir -p $(BANK_EARLY)
+	ABSTRACT_LIBS="$(KIT_SS_LIBS) $(BANK_MACRO_LIB)" ABSTRACT_CORNER=slow ABSTRACT_LEF=$(BANK_EARLY_LEF) \
+	  ABSTRACT_OUT=$(BANK_EARLY_SLOW) $(BANK_EARLY_RUN) > $(BANK_EARLY)/slow.log 2>&1
+	@echo "rse_bank early slow view and abstract written"
+
+$(BANK_EARLY_FAST) $(BANK_EARLY_FAST:.lib=.insertion) &: $(TOP_BUILD)/views_early.inputs
+	@mkdir -p $(BANK_EARLY)
+	ABSTRACT_LIBS="$(KIT_FF_LIBS) $(BANK_MACRO_LIB)" ABSTRACT_CORNER=fast \
+	  ABSTRACT_OUT=$(BANK_EARLY_FAST) $(BANK_EARLY_RUN) > $(BANK_EARLY)/fast.log 2>&1
+	@echo "rse_bank early fast view written"
+
+# Views of the routed partition, on extracted parasitics
 $(TOP_BUILD)/views.inputs: FORCE $(BANK_VIEW_SOURCE) $(BANK_VIEW_SPEF) flow/common/abstract.tcl constraints/$(BANK)/func.sdc
-	$(call content_stamp,$(filter-out FORCE,$^),$(BANK_VIEW_CLOCK_TREE))
+	$(call content_stamp,$(filter-out FORCE,$^))
 
 $(BANK_VIEW_SLOW) $(BANK_VIEW_SLOW:.lib=.insertion) $(BANK_VIEW_LEF) &: $(TOP_BUILD)/views.inputs
 	@mkdir -p $(dir $(BANK_VIEW_SLOW))
@@ -86,7 +115,7 @@ $(BANK_VIEW_FAST) $(BANK_VIEW_FAST:.lib=.insertion) &: $(TOP_BUILD)/views.inputs
 	@echo "rse_bank fast view written"
 
 # Floorplan, scan flop swap and power grid
-$(TOP_BUILD)/2_1_floorplan.inputs: FORCE $(TOP_BUILD)/1_synth.v $(BANK_VIEW_SLOW) $(BANK_VIEW_LEF) \
+$(TOP_BUILD)/2_1_floorplan.inputs: FORCE $(TOP_BUILD)/1_synth.v $(BANK_EARLY_SLOW) $(BANK_EARLY_LEF) \
   $(TOP_SCRIPTS)/floorplan.tcl $(TOP_SETTINGS)
 	$(call content_stamp,$(filter-out FORCE,$^))
 
@@ -133,7 +162,7 @@ $(TOP_BUILD)/3_2_scan_stitch.odb: $(TOP_BUILD)/3_2_scan_stitch.inputs
 	$(call top_stage,$(TOP_SCRIPTS)/scan_stitch.tcl,$(TOP_BUILD)/3_1_place_gp.odb)
 
 $(TOP_BUILD)/3_3_place_dp.inputs: FORCE $(TOP_BUILD)/3_2_scan_stitch.odb $(TOP_SCRIPTS)/legalize.tcl $(TOP_SCRIPTS)/clamps.tcl $(TOP_SETTINGS) $(TOP_SDC) \
-  $(BANK_VIEW_SLOW)
+  $(BANK_EARLY_SLOW)
 	$(call content_stamp,$(filter-out FORCE,$^))
 
 $(TOP_BUILD)/3_3_place_dp.odb: $(TOP_BUILD)/3_3_place_dp.inputs
@@ -141,15 +170,19 @@ $(TOP_BUILD)/3_3_place_dp.odb: $(TOP_BUILD)/3_3_place_dp.inputs
 
 # Placed timing at the slow corner
 $(TOP_BUILD)/3_timing.inputs: FORCE $(TOP_BUILD)/3_3_place_dp.odb $(TOP_SCRIPTS)/report_timing.tcl $(TOP_SETTINGS) $(TOP_SDC) \
-  $(BANK_VIEW_SLOW)
+  $(BANK_EARLY_SLOW)
 	$(call content_stamp,$(filter-out FORCE,$^))
 
 $(TOP_REPORTS)/3_timing.rpt: $(TOP_BUILD)/3_timing.inputs
 	$(call top_stage,$(TOP_SCRIPTS)/report_timing.tcl,$(TOP_BUILD)/3_3_place_dp.odb)
 
 # Clock tree
-TOP_BACKEND := $(TOP_SCRIPTS)/backend.tcl $(TOP_SCRIPTS)/corners.tcl $(TOP_SCRIPTS)/tree_constraints.tcl $(TOP_SCRIPTS)/clamps.tcl \
-  flow/common/macro_clocks.tcl $(BANK_VIEW_SLOW) $(BANK_VIEW_SLOW:.lib=.insertion) $(BANK_VIEW_FAST) $(BANK_VIEW_FAST:.lib=.insertion)
+TOP_BACKEND_SCRIPTS := $(TOP_SCRIPTS)/backend.tcl $(TOP_SCRIPTS)/corners.tcl $(TOP_SCRIPTS)/tree_constraints.tcl \
+  $(TOP_SCRIPTS)/clamps.tcl flow/common/macro_clocks.tcl
+TOP_BACKEND := $(TOP_BACKEND_SCRIPTS) $(BANK_EARLY_SLOW) $(BANK_EARLY_SLOW:.lib=.insertion) $(BANK_EARLY_FAST) \
+  $(BANK_EARLY_FAST:.lib=.insertion)
+TOP_BACKEND_FINAL := $(TOP_BACKEND_SCRIPTS) $(BANK_VIEW_SLOW) $(BANK_VIEW_SLOW:.lib=.insertion) $(BANK_VIEW_FAST) \
+  $(BANK_VIEW_FAST:.lib=.insertion)
 
 $(TOP_BUILD)/4_cts.inputs: FORCE $(TOP_BUILD)/3_3_place_dp.odb $(TOP_SCRIPTS)/cts.tcl $(TOP_SETTINGS) $(TOP_BACKEND) $(TOP_SDC)
 	$(call content_stamp,$(filter-out FORCE,$^))
@@ -171,11 +204,33 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_2_route.inputs
 	$(call top_stage,flow/common/route_detail.tcl,$(TOP_BUILD)/5_1_grt.odb)
 
 # Fill, extraction, netlist and GDS
-$(TOP_BUILD)/6_final.inputs: FORCE $(TOP_BUILD)/5_2_route.odb flow/common/finish.tcl $(TOP_SETTINGS) $(TOP_BACKEND) $(TOP_SDC)
+# The routed partition's abstract must be the one that the top was routed on
+$(TOP_BUILD)/views/abstract.checked: $(BANK_VIEW_LEF) $(BANK_EARLY_LEF)
+	@if cmp -s $(BANK_VIEW_LEF) $(BANK_EARLY_LEF); then \
+	  echo "routed partition's abstract matches the early one"; \
+	else \
+	  echo "FAIL abstract: the routed partition's abstract differs from the one the top was routed on"; \
+	  diff $(BANK_EARLY_LEF) $(BANK_VIEW_LEF) | head -20; exit 1; \
+	fi
+	cp $(BANK_VIEW_LEF) $@
+
+# Repair on extracted parasitics and the routed partition's views
+$(TOP_BUILD)/5_3_eco.inputs: FORCE $(TOP_BUILD)/5_2_route.odb flow/common/extract.tcl flow/common/eco.tcl $(TOP_SETTINGS) \
+  $(TOP_BACKEND_FINAL) $(TOP_SDC) $(TOP_BUILD)/views/abstract.checked
+	$(call content_stamp,$(filter-out FORCE,$^))
+
+$(TOP_BUILD)/5_3_eco.odb: export ECO_SPEF = $(TOP_BUILD)/5_2_route.spef
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_3_eco.inputs
+	@mkdir -p $(TOP_LOGS)
+	STAGE_IN=$(TOP_BUILD)/5_2_route.odb EXTRACT_SPEF=$(ECO_SPEF) LEVEL=$(TOP) \
+	  $(OPENROAD_RUN) flow/common/extract.tcl > $(TOP_LOGS)/5_2_extract.log 2>&1
+	$(call top_stage,flow/common/eco.tcl,$(TOP_BUILD)/5_2_route.odb,$(TOP_FINAL_VIEWS))
+
+$(TOP_BUILD)/6_final.inputs: FORCE $(TOP_BUILD)/5_3_eco.odb flow/common/finish.tcl $(TOP_SETTINGS) $(TOP_BACKEND_FINAL) $(TOP_SDC)
 	$(call content_stamp,$(filter-out FORCE,$^))
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.inputs
-	$(call top_stage,flow/common/finish.tcl,$(TOP_BUILD)/5_2_route.odb)
+	$(call top_stage,flow/common/finish.tcl,$(TOP_BUILD)/5_3_eco.odb,$(TOP_FINAL_VIEWS))
 
 # The finishing stage writes these beside its database
 $(addprefix $(TOP_BUILD)/6_final,_slow.spef _fast.spef .v .def): $(TOP_BUILD)/6_final.odb ;
@@ -203,9 +258,10 @@ $(TOP_HANDOFF)/$(TOP)_fast.lib: $(TOP_BUILD)/6_final.odb
 	ABSTRACT_LIBS="$(KIT_FF_LIBS) $(TOP_MACRO_LIBS) $(BANK_VIEW_FAST)" ABSTRACT_CORNER=fast \
 	  ABSTRACT_OUT=$@ $(TOP_VIEW_RUN) > $(TOP_HANDOFF)/fast.log 2>&1
 
-.PHONY: top-synth top-views top-floorplan top-bumps top-place top-timing top-early top-cts top-grt top-route top-final top-gds
+.PHONY: top-synth top-views top-views-early top-floorplan top-bumps top-place top-timing top-early top-cts top-grt top-route top-eco top-final top-gds
 top-synth: $(TOP_BUILD)/1_synth.v
 top-views: $(BANK_VIEW_SLOW) $(BANK_VIEW_TYPICAL) $(BANK_VIEW_FAST)
+top-views-early: $(BANK_EARLY_SLOW) $(BANK_EARLY_FAST)
 top-floorplan: $(TOP_BUILD)/2_3_pdn.odb
 top-bumps: $(TOP_BUILD)/bumps.toml
 top-place: $(TOP_BUILD)/3_3_place_dp.odb
@@ -213,6 +269,7 @@ top-timing: $(TOP_REPORTS)/3_timing.rpt
 top-cts: $(TOP_BUILD)/4_cts.odb
 top-grt: $(TOP_BUILD)/5_1_grt.odb
 top-route: $(TOP_BUILD)/5_2_route.odb
+top-eco: $(TOP_BUILD)/5_3_eco.odb
 top-final: $(TOP_BUILD)/6_final.odb
 top-gds: $(TOP_BUILD)/6_final.gds
 
