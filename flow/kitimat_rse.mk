@@ -222,7 +222,7 @@ $(TOP_BUILD)/5_3_eco.inputs: FORCE $(TOP_BUILD)/5_2_route.odb flow/common/extrac
 $(TOP_BUILD)/5_3_eco.odb: export ECO_SPEF = $(TOP_BUILD)/5_2_route.spef
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_3_eco.inputs
 	@mkdir -p $(TOP_LOGS)
-	STAGE_IN=$(TOP_BUILD)/5_2_route.odb EXTRACT_SPEF=$(ECO_SPEF) LEVEL=$(TOP) \
+	$(TOP_FINAL_VIEWS) STAGE_IN=$(TOP_BUILD)/5_2_route.odb EXTRACT_SPEF=$(ECO_SPEF) LEVEL=$(TOP) \
 	  $(OPENROAD_RUN) flow/common/extract.tcl > $(TOP_LOGS)/5_2_extract.log 2>&1
 	$(call top_stage,flow/common/eco.tcl,$(TOP_BUILD)/5_2_route.odb,$(TOP_FINAL_VIEWS))
 

@@ -7,6 +7,7 @@ source $::env(PROJECT_ROOT)/flow/$level/settings.tcl
 # The database is not written back, because extract_parasitics drops the
 # router's patches.
 read_db $::env(STAGE_IN)
+source $::env(PROJECT_ROOT)/flow/$level/corners.tcl
 source $::env(KIT_SET_RC)
 extract_parasitics -ext_model_file $::env(KIT_RCX_RULES)
 write_spef $::env(EXTRACT_SPEF)
