@@ -320,6 +320,11 @@ low, even without ``tck`` edges.
      - as ``func``, clamp enable 1
      - as ``func``, with the top alone timed against partition outputs held by clamps
 
+In the ``func`` and ``off`` modes the top leaves the setup of the paths into the partitions' ``scan_in`` pins to the
+``shift`` mode. Each of those pins reaches only SI pins of scan flops whose SE is the partition's ``scan_en``, which is 0
+in those modes, but the partition's timing view cannot carry that case analysis. Their hold is timed in every mode, and
+``make scan-input-check`` shows the structure on the partition's database.
+
 Power domains and clamps
 ------------------------
 

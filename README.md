@@ -57,16 +57,24 @@ The test command is
     make ci
 
 which runs the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the
-partition flow through global placement with its floorplan check (and the check's two bad inputs), and `signoff run
---early` on the placed partition and on the synthesized top. `.ci/run` installs what it uses and calls it.
+partition flow through global placement with its floorplan check (and the check's two bad inputs), the scan input check
+on the placed partition (and its bad inputs), and `signoff run --early` on the placed partition and on the synthesized
+top. `.ci/run` installs what it uses and calls it.
 
 Each stage of the flow has a target, and a stage reruns when the content of its inputs changes:
 
 | level | stages |
 |---|---|
-| partition | `bank-synth`, `bank-floorplan`, `bank-place`, `bank-timing`, `bank-cts`, `bank-grt`, `bank-route`, `bank-final`, `bank-gds`, `bank-check`, `bank-early` |
-| top | `top-synth`, `top-views`, `top-floorplan`, `top-bumps`, `top-place`, `top-timing`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-gds`, `top-early` |
+| partition | `bank-synth`, `bank-floorplan`, `bank-place`, `bank-timing`, `bank-cts`, `bank-grt`, `bank-route`, `bank-eco`, `bank-final`, `bank-gds`, `bank-check`, `bank-early` |
+| top | `top-synth`, `top-views-early`, `top-floorplan`, `top-bumps`, `top-place`, `top-timing`, `top-cts`, `top-grt`, `top-route`, `top-views`, `top-eco`, `top-final`, `top-gds`, `top-early` |
 | both | `handoff` (GDS, LEF, Liberty by corner, netlist, SPEF, SDC and UPF under `build/handoff`) |
+
+The top is placed, clocked and routed on early views of the partition, written from its clock-tree database, so it need
+not wait for the partition's detailed routing. The abstract is the same at every stage from the partition's power grid
+on (M1 to M6 blocked over the outline, pins fixed by the floorplan), and `top-eco` checks that it matches the routed
+partition's before it repairs the routed top on extracted parasitics and the routed partition's views. The `eco` stages
+extract the routed database in a session of their own, repair slew, capacitance, setup and hold, and reroute only the
+nets whose pins changed.
 
 The project's own checks read the final databases and netlists by default. Each has a target that runs it on a bad input
 and expects it to fail:
@@ -78,6 +86,7 @@ and expects it to fail:
 | `upf-check` | the UPF's domains, regions, supplies, states and isolation against the database |
 | `flat-timing`, `clock-report` | timing across both levels in every mode and corner, and clock insertion and skew across them |
 | `sim-scan`, `sim-power-off`, `sim-reset` | scan flush of all 47 chains, the four-state power-off run and the four-state reset run |
+| `scan-input-check` | every partition scan input reaches only SI pins of scan flops whose SE comes from `scan_en`, the reason for the top's functional-mode exception on them |
 
 The project needs these tools on the path: `signoff` (the sign-off command; only its SIGNOFF PASS counts as signed off),
 OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with `read_slang`, OpenSTA (`sta`),
