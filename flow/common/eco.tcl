@@ -35,7 +35,11 @@ puts "before: $before"
 report_check_types -max_slew -max_capacitance -violators
 
 set block [ord::get_db_block]
-set needed [expr {[dict get $before setup] < 0.0 || [dict get $before hold] < $hold_margin
+# Repair only what would fail sign-off
+# Repair with the hold margin when it runs. The partition's route 11 held
+# +4.1 ps, and a repair to its 8 ps margin placed 44 hold buffers whose
+# incremental routing stopped on DRT-1231 with 782 markers left.
+set needed [expr {[dict get $before setup] < 0.0 || [dict get $before hold] < 0.0
   || [dict get $before slew] > 0 || [dict get $before capacitance] > 0}]
 if {!$needed} {
   puts "no repair needed"
@@ -116,7 +120,18 @@ puts "[dict size $touched] nets touched, $rewired wires taken off"
 # Route the changes
 global_route -end_incremental -congestion_report_file $::env(STAGE_REPORTS)/5_3_eco_congestion.rpt
 set drc_report $::env(STAGE_REPORTS)/5_3_eco_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter 7 -verbose 1
+# Detailed routing can stop on DRT-1231 (a pin without an access point) on a
+# net that was not touched, so it then routes every signal net again on its
+# guides.
+if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 7 -verbose 1} message]} {
+  puts "incremental detailed routing stopped ($message), routing every signal net again"
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $drc_report -droute_end_iter 7 -verbose 1
+}
 set round 0
 while {[check_antennas] && $round < 3} {
   repair_antennas
