@@ -98,6 +98,15 @@ counts from detailed routing.
      - 0 after 5 iterations (derating 0.35)
      - 13 after 7 iterations; sign-off routing 13, drc pass once finished at 24d5184
      - 110.4 x 189 um
+   * - `rse_bank routing 2, route 11 <rse_bank_route_2.rst>`_
+     - 6ac0bae (ECO stage at cbe49b3)
+     - GDS, extracted, SIGNOFF PASS
+     - +60.2 (sign-off +45.9)
+     - 0
+     - +4.1
+     - 0 after 3 iterations (derating 0.35)
+     - 0 after 5 iterations; sign-off routing and drc pass
+     - 110.4 x 189 um
    * - `kitimat_rse clock tree 1, run 10 <kitimat_rse_cts_1.rst>`_
      - 86fb1e7
      - global route (scratch folder), repair

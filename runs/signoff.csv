@@ -1,15 +1,15 @@
 name,figure,value
 rse_bank,bench_flits_per_kcycle,1000
 rse_bank,bench_same_line_flits_per_kcycle,1000
-rse_bank,cell_area_um2,5193.99
+rse_bank,cell_area_um2,5204.52
 rse_bank,core_area_um2,20801.5
 rse_bank,die_area_um2,20861.1
 rse_bank,excepted_endpoints,0
 rse_bank,exceptions,4
-rse_bank,hold_slack_ns,0.002649
+rse_bank,hold_slack_ns,0.004131
 rse_bank,period_ns,1.25
-rse_bank,power_mw,40.7401
-rse_bank,setup_slack_ns,0.106846
+rse_bank,power_mw,40.7112
+rse_bank,setup_slack_ns,0.045881
 rse_bank,synth_cells,29935
 rse_bank,timed_endpoints,26038
-rse_bank,wire_length_um,289827
+rse_bank,wire_length_um,293887
