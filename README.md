@@ -7,18 +7,17 @@ It is built in ASAP7 at 800 MHz as a top level `kitimat_rse` on the always-on ra
 partitions `rse_bank` on the switched rail VDD_SW. It has 28 SRAMs: four 256x128 line memories in each partition, and
 eight 128x64 staging and four 64x64 descriptor register files in the top.
 
-<img src="doc/images/rse_bank_placed_2.png" width="160" alt="rse_bank placed">
+<img src="doc/images/rse_bank_routed.png" width="160" alt="rse_bank routed">
 
-The bank partition after placement (110 x 189 um, 47760fc), with its line memories flush with the west and east edges and
-its port band, holding the egress line buffer and its read logic, along the north edge.
+The bank partition routed and filled (110 x 189 um, route 11), with its line memories flush with the west and east edges
+and its port band, holding the egress line buffer and its read logic, along the north edge.
 
-**The design is not signed off.** The partition is routed and streamed to GDS from committed files (route 9: +58.9 ps
-setup and +4.5 ps hold on extracted parasitics), and its first whole sign-off run
-([rse_bank sign-off 1](runs/signoff_partition_2.rst)) passes 22 checks, among them slack, equivalence, gate simulation,
-crossings and power, and fails on 13 routing markers at the north pins and the macros' corners, 2.0% ground drop in the
-north row and two slew misses; each stands in `signoff/pending`. On 24d5184's floorplan, route 10's sign-off passes 24 checks
-(lvs, ir and drc among them) and fails only on 2 M4 markers at the macros' corners and the two slew pins. The top has its clock tree on the routed partition's views and routes globally without
-overflow after 19 iterations (run 10); its detailed routing, GDS and sign-off are still to come.
+**The design is not signed off.** The partition is signed off: route 11 (6ac0bae) reaches GDS from committed files with
+no routing marker, +60.2 ps setup and +4.1 ps hold on extracted parasitics, and its whole sign-off run ends in SIGNOFF
+PASS with 27 checks ([rse_bank routing 2](runs/rse_bank_route_2.rst)). The top is placed, clocked and globally routed
+without overflow on early views of the partition (run 11). On routed estimates setup misses by 286 ps after repair, on
+register-file read paths, and hold misses reached 234 ps, on scan paths inside clock-gated registers whose leaf clock nets
+come out far slower than the tree builder assumed. Its detailed routing, GDS and sign-off are still to come.
 
 ## Targets and results
 
@@ -28,11 +27,11 @@ overflow after 19 iterations (run 10); its detailed routing, GDS and sign-off ar
 | sustained rate, 64 ranks on one line | 1000 | 1000 | bench `test=same_line` |
 | core clock, partition | 1.25 ns at SS, placed WNS no worse than -62 ps | WNS +165 ps, TNS 0, hold +9.6 ps (ideal clocks) | [rse_bank placement 1](runs/rse_bank_place_1.rst) (612de89) |
 | core clock, top | as above | WNS +15.4 ps, TNS 0, hold +11.4 ps (ideal clocks) | [top placement 2](runs/kitimat_rse_place_2.rst), run 4 (8ebed51) |
-| core clock, partition after the tree | 1.25 ns at SS and FF | WNS +58.9 ps, TNS 0, hold +4.5 ps extracted; sign-off slack passes (+53.0 / +4.5 ps) | [rse_bank sign-off 1](runs/signoff_partition_2.rst), route 9 |
-| partition routing | no overflow before detailed routing, no DRC markers | 0 overflow after 5 iterations at a 0.35 derating; 13 markers after 7 detailed iterations; sign-off drc passes, routing fails on the 13 | [rse_bank routing 1](runs/rse_bank_route_1.rst), route 9 (8f4ae74, finished at 24d5184) |
+| core clock, partition after the tree | 1.25 ns at SS and FF | WNS +60.2 ps, TNS 0, hold +4.1 ps extracted; sign-off slack passes (+45.9 / +4.1 ps) | [rse_bank routing 2](runs/rse_bank_route_2.rst), route 11 (6ac0bae) |
+| partition routing | no overflow before detailed routing, no DRC markers | 0 overflow after 3 iterations at a 0.35 derating; 0 markers after 5 detailed iterations; sign-off routing and drc pass (drc on a draw of 46 of 228 windows) | [rse_bank routing 2](runs/rse_bank_route_2.rst), route 11 (6ac0bae) |
 | top routing | no overflow before detailed routing | 0 after 19 iterations at a 0.25 derating, on the routed partition's views | [top clock tree 1](runs/kitimat_rse_cts_1.rst), run 10 (86fb1e7) |
 | hold after the tree, top | no misses | +7.4 ps with 12,080 hold buffers; setup -92.8 ps on scan inputs to `u_bank3` before global routing | [top clock tree 1](runs/kitimat_rse_cts_1.rst), run 10 (86fb1e7) |
-| partition clock insertion | 200 ps | 269 ps at SS, 187 ps at FF (mean at the flops) | [rse_bank routing 1](runs/rse_bank_route_1.rst) |
+| partition clock insertion | 200 ps | 239 ps at SS, 160 ps at FF (mean at the flops, extracted) | views of route 11 (`build/kitimat_rse/views/*.insertion`) |
 | partition pins ahead of the top's flops | by the partition's insertion | 271 to 283 ps at SS, 150 to 183 ps at FF (trial) | [top clock tree 1](runs/kitimat_rse_cts_1.rst) |
 | partition utilization | 54% routed | 48.8% placed | [rse_bank placement 1](runs/rse_bank_place_1.rst) |
 | die aspect | about 1.4:1 | 485 x 335 um, 1.45:1 | [top placement 1](runs/kitimat_rse_place_1.rst) |
@@ -42,9 +41,9 @@ overflow after 19 iterations (run 10); its detailed routing, GDS and sign-off ar
 | cells of the top's own | about 16,000 (estimate) | 50,841 at synthesis at dee7207 (46,891 without buffers and ties) | [top placement 1](runs/kitimat_rse_place_1.rst) |
 | scan chains | at most 1,000 flops, within 10% | partition 8 x 728 or 729; top 13 x 958 or 959 on clk, 271 on pclk, 80 on tck; ordered clock group by clock group | route 8; top run 8 |
 | gate simulation, partition netlists in the top's RTL | every bench test, random and all-ones initial values | 16 of 16 (8 tests, synthesized and global-route netlists), BIST on all 28 macros passing | [rse_bank sign-off preview 1](runs/signoff_partition_1.rst) (2248478) |
-| mutants | 26 of 30 and 14 of 20 | top 29/30 and 18/20, partition 29/30 and 20/20 | CI from a fresh clone at 24d5184 with an empty HOME (23 minutes) |
+| mutants | 26 of 30 and 14 of 20 | top 29/30 and 18/20, partition 29/30 and 20/20 | CI from a fresh clone at d89587a with an empty HOME (12 minutes) |
 | bench, all runs | under 15 s of simulation | 14.9 to 17.3 s, machine loaded | [function checks 3](runs/function_checks_3.rst) |
-| coverage | 90% of lines and branches | top 96.3% and 95.0%, partition 98.4% and 98.4% | CI from a fresh clone at 24d5184 |
+| coverage | 90% of lines and branches | top 96.3% and 95.1%, partition 98.4% and 98.4% | CI from a fresh clone at d89587a |
 
 The partition's timing is taken with its clocks ideal. The top's timing uses the partition's view with a trial clock tree
 (265 to 387 ps of insertion at SS) and the top's own clocks ideal. The SRAM views are typical-only, with a 10% derate, so
@@ -109,12 +108,6 @@ Icarus Verilog, Verilator 5, KLayout with its Python module (`$PYTHON_EXE`) and 
 
 ## Open items
 
-- The partition's sign-off misses (`signoff/pending`, [rse_bank sign-off 1](runs/signoff_partition_2.rst)): 13 routing
-  markers, 11 of them where north pins stood 0.048 um from a ground strap (three shorts, which LVS reports), 2 at the
-  macros' corners; 2.0065% ground drop in the north row, whose rail had no vias; two pins over the slow-corner slew limit
-  (0.358 ns against 0.32 ns). 24d5184 moves the pins clear of the straps and runs the straps to the die edges; route 10
-  on it leaves the 2 M4 markers and the two slew pins (0.342 ns), which have no fix yet; its figures are in
-  `runs/signoff.csv`.
 - BIST and JTAG on the top's netlist: the sign-off gate simulation has run only with the top as RTL.
 - The top's detailed routing, fill, extraction and GDS, then its whole sign-off run. Run 10's global route has no
   overflow; its repair on routed estimates had not finished when this was written, and the partition views it uses come
@@ -122,8 +115,8 @@ Icarus Verilog, Verilator 5, KLayout with its Python module (`$PYTHON_EXE`) and 
   at a placement target of 0.30. After repair on the global route, setup missed by 377 ps on seven scan inputs of
   `u_bank3`, which come from ports on the west edge over about 420 um and are timed in the flow at the core clock; the
   flow's constraints do not yet time them as the shift mode does.
-- The partition's clock insertion is 269 ps at SS against the target of 200 ps, because its 277 clock gates add a level that
-  the ungated flops are balanced to. The top makes up for it by delaying its own tree to about 720 ps.
+- The partition's clock insertion is 239 ps at SS against the target of 200 ps, because its 277 clock gates add a level
+  that the ungated flops are balanced to. The top makes up for it by delaying its own tree to about 690 ps.
 - The project's own checks on the final data: clamp check, layout check (routed utilization against 54%), UPF check, flat
   timing and clock report across both levels, and the scan, power-off and reset simulations of the final netlists. All of
   them ran on the placed data and failed on their bad inputs (run records layout checks 1, flat timing 1 and gate
@@ -135,7 +128,7 @@ Icarus Verilog, Verilator 5, KLayout with its Python module (`$PYTHON_EXE`) and 
   OpenSTA leaves 204 registers unclocked, and the shift mode, where OpenSTA disables the clock gates' clock arc with the
   test enable held high. The sign-off tool reads clock-gate views without that condition.
 - The partition is 25% above its estimate with LANES = 4. LANES = 2 would come nearer but halves the rate.
-- Four mutants survive at 47760fc, and the same four at 24d5184 (one in the partition, three in the top). Two are equivalent to the design and two act only
+- Four mutants survive at 47760fc, and the same four at 24d5184 and d89587a (one in the partition, three in the top). Two are equivalent to the design and two act only
   on inputs that the interface forbids, so no test within the interface can catch them ([function checks 3](runs/function_checks_3.rst)).
 - The bench's eight runs took 14.9 to 17.3 s of simulation with the machine loaded (load average 10 to 15), against 15 s.
 - RTL is not frozen yet. The top's global route no longer asks for an RTL change to the staging metadata or the pool,
