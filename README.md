@@ -40,7 +40,7 @@ come out far slower than the tree builder assumed. Its detailed routing, GDS and
 | cells per partition | about 24,000 (estimate) | 29,939 at synthesis, LANES = 4 | [rse_bank sizing](runs/rse_bank_sizing.rst) |
 | cells of the top's own | about 16,000 (estimate) | 50,841 at synthesis at dee7207 (46,891 without buffers and ties) | [top placement 1](runs/kitimat_rse_place_1.rst) |
 | scan chains | at most 1,000 flops, within 10% | partition 8 x 728 or 729; top 13 x 958 or 959 on clk, 271 on pclk, 80 on tck; ordered clock group by clock group | route 8; top run 8 |
-| gate simulation, partition netlists in the top's RTL | every bench test, random and all-ones initial values | 16 of 16 (8 tests, synthesized and global-route netlists), BIST on all 28 macros passing | [rse_bank sign-off preview 1](runs/signoff_partition_1.rst) (2248478) |
+| gate simulation, partition netlists in the top's RTL | every bench test, random and all-ones initial values | 16 of 16 (8 tests, among them `jtag` with BIST, on the synthesized and the final route 11 netlists, seeds 1 to 3 and all ones) | [rse_bank routing 2](runs/rse_bank_route_2.rst), route 11 sign-off |
 | mutants | 26 of 30 and 14 of 20 | top 29/30 and 18/20, partition 29/30 and 20/20 | CI from a fresh clone at d89587a with an empty HOME (12 minutes) |
 | bench, all runs | under 15 s of simulation | 14.9 to 17.3 s, machine loaded | [function checks 3](runs/function_checks_3.rst) |
 | coverage | 90% of lines and branches | top 96.3% and 95.1%, partition 98.4% and 98.4% | CI from a fresh clone at d89587a |
