@@ -68,5 +68,51 @@ The stage took 2 h 19 min, almost all of it in hold repair. Two causes were read
 Setup TNS was -1,071 ps at the end of setup repair and -21,358 ps at the end of the stage, after hold repair, so the hold
 buffers took setup margin from paths that had little; which paths was not read.
 
-Detailed routing was started on this database to learn its time and marker count, knowing that the timing needs the tree
-and placement fixes above before the top can be closed. Iteration 0 reached 40% in 11 minutes with 17,028 markers open.
+Detailed routing was started on this database to learn its time and marker count. Iteration 0 took 58 minutes and left
+43,768 markers (the partition's first iteration left 12,014), and the run was stopped in iteration 1 in favour of the
+fix below.
+
+Cause and fix
+-------------
+
+Both slow nets are real routes, not an estimation artefact. Their global-route guides run 50 to 100 um south into the
+crossbar band (y = 197 to 210 um), where horizontal tracks were still free, and back. The leaf clock net to ``meta[13]``
+spans 78.6 um of pins and has 299 um of guides (M3 187, M2 78, M4 34); leaf clock nets take the signal layers, since the
+clock layer range applies only to the tree's upper nets. ``rdata_out[41]`` spans 80.6 um and has 422 um of guides, and the
+512 read-data nets of the register files have 1.72 times their half-perimeter in guides. At 0.25 the strip's M2 to M4 stood
+at 80 to 86% of their raw capacity at x = 160 to 340 um, and 23 overflow iterations cleared the overflow by these detours.
+
+Global routes of the same clock-tree database without repair, with estimates from each route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer adjustment
+     - 0.25 (run 11)
+     - 0.10 on M2 to M7
+     - 0.25 on M2 and M3, 0.10 above
+   * - setup WNS / TNS (ps)
+     - -1,134.5 / -116,042
+     - -32.3 / -67.9
+     - -159.4 / -4,310.5
+   * - hold WNS / TNS (ps)
+     - -214.6 / -122,711
+     - -39.7 / -2,292.4
+     - -46.8 / -1,125.8
+   * - clock nets with over 50 / 100 ps of wire delay
+     - 20 / 6
+     - 1 / 1
+     - 3 / 1
+   * - read-data guides against half-perimeter
+     - 1.72
+     - 1.11
+     - 1.14
+   * - overflow iterations, wire length
+     - 23, 1.96 m
+     - 6, 1.77 m
+     - 9, 1.80 m
+
+The top's global routing now uses 0.10, and placement keeps 0.25 for its routability mode. Whether detailed routing
+completes with that little derating has not been tried; the partition needed 0.35. The register files stand in mirrored
+pairs with their pins on the outer edges, so read-data nets still cross the neighbouring macro; that costs less than the
+detours did and is left as it is. Run 12 reruns the top from global placement with the new setting.

@@ -118,12 +118,12 @@ counts from detailed routing.
      - 485 x 335 um, strip rows 26.8% after the tree
    * - `kitimat_rse routing 1, run 11 <kitimat_rse_route_1.rst>`_
      - 8b81691
-     - global route, repair; detailed routing started
+     - global route, repair; detailed routing stopped in iteration 1
      - -285.9
      - -21,358
      - -201.1
      - 0 after 23 iterations (derating 0.25)
-     - 17,028 open at 40% of iteration 0
+     - 43,768 after iteration 0
      - 485 x 335 um
 
 Other records

@@ -34,7 +34,14 @@ set slew_margin 20
 set hold_buffer_percent 40
 
 # Global routing
-set layer_adjustment 0.25
+# At 0.25 the strip's horizontal layers filled to 80-86% at x = 160 to 340 um,
+# and the router cleared overflow (23 iterations) by sending leaf clock nets
+# and register-file read nets 50 to 100 um south through the crossbar band and
+# back: 512 ps of slew at a flop, -1.13 ns setup and -215 ps hold before repair.
+# At 0.10 the same placement routes in 6 iterations at -32 ps and -40 ps
+# (runs/kitimat_rse_route_1.rst). Placement keeps its own figure.
+set layer_adjustment 0.10
+set place_layer_adjustment 0.25
 set congestion_iterations 100
 
 # Filler and decap

@@ -16,7 +16,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 # 33,299 at 0.35 (runs/kitimat_rse_cts_1.rst, runs 8 and 9), whose east
 # fifth stayed empty (see settings.tcl).
 source $::env(PROJECT_ROOT)/flow/kitimat_rse/backend.tcl
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $place_layer_adjustment
 global_placement -density $place_density -pad_left 1 -pad_right 1 -routability_driven
 
 write_db $::env(TOP_OUT)
