@@ -115,4 +115,29 @@ Global routes of the same clock-tree database without repair, with estimates fro
 The top's global routing now uses 0.10, and placement keeps 0.25 for its routability mode. Whether detailed routing
 completes with that little derating has not been tried; the partition needed 0.35. The register files stand in mirrored
 pairs with their pins on the outer edges, so read-data nets still cross the neighbouring macro; that costs less than the
-detours did and is left as it is. Run 12 reruns the top from global placement with the new setting.
+detours did and is left as it is.
+
+Run 12
+------
+
+Run 12 (``make top-grt`` at 935db93) reran the top from global placement with the new setting. Placement,
+legalization and the tree came out as in run 11 (the tree stage again ended at -11.01 / +9.29 ps with 11,760 hold buffers).
+The global-route stage took 36 minutes against 2 h 19 min::
+
+   [INFO GRT-0102] Start extra iteration 7/100
+   Total         13479088       2834321           21.03%             0 /  0 /  0
+   [INFO RSZ-0034] Found 381 slew violations.
+   [INFO RSZ-0038] Inserted 640 buffers in 377 nets.
+   [INFO RSZ-0094] Found 3 endpoints with setup violations.      (worst -7.2 ps, repaired to +22.0 ps)
+   [INFO RSZ-0046] Found 2336 endpoints with hold violations.    (worst -52.3 ps)
+   [INFO RSZ-0032] Inserted 1396 hold buffers.                   (worst +10.0 ps)
+   worst slack max 10.13
+   worst slack min -27.19
+   tns max 0.00
+   clkbuf_0_clk/A                        320.00  433.83 -113.83 (VIOLATED)
+
+Hold repair ended at +10.0 ps, and the final figure of -27.2 ps comes after the incremental global route of the repaired
+nets; which paths it falls on was not read. One slew miss is left, at the input of the register tree's root buffer: the
+net from the partition clock trunk's driver runs 262 um to it, and it needs a buffer on the way in the tree stage. Layer
+use at 0.10 is M2 30%, M3 25%, M4 29%, M5 11%, M6 22%, M7 1%. Detailed routing of run 12 was started at the end of the
+session and had not finished at the stop.

@@ -125,6 +125,15 @@ counts from detailed routing.
      - 0 after 23 iterations (derating 0.25)
      - 43,768 after iteration 0
      - 485 x 335 um
+   * - `kitimat_rse routing 1, run 12 <kitimat_rse_route_1.rst>`_
+     - 935db93
+     - global route, repair; detailed routing started
+     - +10.1
+     - 0
+     - -27.2
+     - 0 after 7 iterations (derating 0.10)
+     - not finished
+     - 485 x 335 um
 
 Other records
 -------------

@@ -15,9 +15,11 @@ and its port band, holding the egress line buffer and its read logic, along the 
 **The design is not signed off.** The partition is signed off: route 11 (6ac0bae) reaches GDS from committed files with
 no routing marker, +60.2 ps setup and +4.1 ps hold on extracted parasitics, and its whole sign-off run ends in SIGNOFF
 PASS with 27 checks ([rse_bank routing 2](runs/rse_bank_route_2.rst)). The top is placed, clocked and globally routed
-without overflow on early views of the partition (run 11). On routed estimates setup misses by 286 ps after repair, on
-register-file read paths, and hold misses reached 234 ps, on scan paths inside clock-gated registers whose leaf clock nets
-come out far slower than the tree builder assumed. Its detailed routing, GDS and sign-off are still to come.
+without overflow on early views of the partition. At the first global-route setting (run 11) the router detoured leaf
+clock nets and register-file read nets through the crossbar band, and repair left -286 ps setup and -201 ps hold; at a
+0.10 layer adjustment (run 12) global routing converges in 7 iterations and repair reaches +10.1 ps setup and -27.2 ps hold
+on routed estimates, with one clock slew miss at the register tree's root ([kitimat_rse routing 1](runs/kitimat_rse_route_1.rst)).
+Its detailed routing, GDS and sign-off are still to come.
 
 ## Targets and results
 
@@ -29,8 +31,8 @@ come out far slower than the tree builder assumed. Its detailed routing, GDS and
 | core clock, top | as above | WNS +15.4 ps, TNS 0, hold +11.4 ps (ideal clocks) | [top placement 2](runs/kitimat_rse_place_2.rst), run 4 (8ebed51) |
 | core clock, partition after the tree | 1.25 ns at SS and FF | WNS +60.2 ps, TNS 0, hold +4.1 ps extracted; sign-off slack passes (+45.9 / +4.1 ps) | [rse_bank routing 2](runs/rse_bank_route_2.rst), route 11 (6ac0bae) |
 | partition routing | no overflow before detailed routing, no DRC markers | 0 overflow after 3 iterations at a 0.35 derating; 0 markers after 5 detailed iterations; sign-off routing and drc pass (drc on a draw of 46 of 228 windows) | [rse_bank routing 2](runs/rse_bank_route_2.rst), route 11 (6ac0bae) |
-| top routing | no overflow before detailed routing | 0 after 19 iterations at a 0.25 derating, on the routed partition's views | [top clock tree 1](runs/kitimat_rse_cts_1.rst), run 10 (86fb1e7) |
-| hold after the tree, top | no misses | +7.4 ps with 12,080 hold buffers; setup -92.8 ps on scan inputs to `u_bank3` before global routing | [top clock tree 1](runs/kitimat_rse_cts_1.rst), run 10 (86fb1e7) |
+| top routing | no overflow before detailed routing | 0 after 7 iterations at a 0.10 derating, on early views of the partition; detailed routing not finished | [kitimat_rse routing 1](runs/kitimat_rse_route_1.rst), run 12 (935db93) |
+| hold after the tree, top | no misses | +9.3 ps with 11,760 hold buffers after the tree (setup -11.0 ps); -27.2 ps hold and +10.1 ps setup after repair on the global route | [kitimat_rse routing 1](runs/kitimat_rse_route_1.rst), run 12 (935db93) |
 | partition clock insertion | 200 ps | 239 ps at SS, 160 ps at FF (mean at the flops, extracted) | views of route 11 (`build/kitimat_rse/views/*.insertion`) |
 | partition pins ahead of the top's flops | by the partition's insertion | 271 to 283 ps at SS, 150 to 183 ps at FF (trial) | [top clock tree 1](runs/kitimat_rse_cts_1.rst) |
 | partition utilization | 54% routed | 48.8% placed | [rse_bank placement 1](runs/rse_bank_place_1.rst) |
@@ -109,12 +111,14 @@ Icarus Verilog, Verilator 5, KLayout with its Python module (`$PYTHON_EXE`) and 
 ## Open items
 
 - BIST and JTAG on the top's netlist: the sign-off gate simulation has run only with the top as RTL.
-- The top's detailed routing, fill, extraction and GDS, then its whole sign-off run. Run 10's global route has no
-  overflow; its repair on routed estimates had not finished when this was written, and the partition views it uses come
-  from route 9, so the top reruns from legalization on route 10's views. The strip's east 60 um is still nearly empty
-  at a placement target of 0.30. After repair on the global route, setup missed by 377 ps on seven scan inputs of
-  `u_bank3`, which come from ports on the west edge over about 420 um and are timed in the flow at the core clock; the
-  flow's constraints do not yet time them as the shift mode does.
+- The top's detailed routing, ECO on the routed partition's views, fill, extraction and GDS, then its whole sign-off run in
+  every mode. Run 12's global route has no overflow at a 0.10 layer adjustment, which is less derating than the partition
+  needed (0.35); whether detailed routing completes with it is untried. Hold is -27.2 ps after the incremental route of the
+  repaired nets, and the register tree's root buffer sees 434 ps of input slew (limit 320 ps) from the 262 um net of the
+  partition clock trunk. Partition scan outputs reach the west-edge ports over about 455 um, the tightest functional-mode
+  path after the tree (-11.0 ps).
+- An ECO that inserts cells on a routed database is untried: the partition's first ECO (44 hold buffers) stopped on
+  DRT-1231 with 782 unexplained M1 and M2 spacing markers, and the stage now routes every signal net again when that happens.
 - The partition's clock insertion is 239 ps at SS against the target of 200 ps, because its 277 clock gates add a level
   that the ungated flops are balanced to. The top makes up for it by delaying its own tree to about 690 ps.
 - The project's own checks on the final data: clamp check, layout check (routed utilization against 54%), UPF check, flat
