@@ -139,5 +139,6 @@ The global-route stage took 36 minutes against 2 h 19 min::
 Hold repair ended at +10.0 ps, and the final figure of -27.2 ps comes after the incremental global route of the repaired
 nets; which paths it falls on was not read. One slew miss is left, at the input of the register tree's root buffer: the
 net from the partition clock trunk's driver runs 262 um to it, and it needs a buffer on the way in the tree stage. Layer
-use at 0.10 is M2 30%, M3 25%, M4 29%, M5 11%, M6 22%, M7 1%. Detailed routing of run 12 was started at the end of the
-session and had not finished at the stop.
+use at 0.10 is M2 30%, M3 25%, M4 29%, M5 11%, M6 22%, M7 1%. Detailed routing of run 12 was started and had not
+finished its first iteration at the stop. At 40% of iteration 0 it held 25,087 open markers, against 17,028 at the same
+point in run 11, which is the risk of the smaller derating; whether later iterations clear them is not known.

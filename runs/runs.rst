@@ -132,7 +132,7 @@ counts from detailed routing.
      - 0
      - -27.2
      - 0 after 7 iterations (derating 0.10)
-     - not finished
+     - 25,087 open at 40% of iteration 0; not finished
      - 485 x 335 um
 
 Other records

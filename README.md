@@ -113,7 +113,8 @@ Icarus Verilog, Verilator 5, KLayout with its Python module (`$PYTHON_EXE`) and 
 - BIST and JTAG on the top's netlist: the sign-off gate simulation has run only with the top as RTL.
 - The top's detailed routing, ECO on the routed partition's views, fill, extraction and GDS, then its whole sign-off run in
   every mode. Run 12's global route has no overflow at a 0.10 layer adjustment, which is less derating than the partition
-  needed (0.35); whether detailed routing completes with it is untried. Hold is -27.2 ps after the incremental route of the
+  needed (0.35). Its detailed routing was stopped in the first iteration, with 25,087 markers open at 40% against 17,028
+  in run 11 at 0.25, so whether it completes is not known. Hold is -27.2 ps after the incremental route of the
   repaired nets, and the register tree's root buffer sees 434 ps of input slew (limit 320 ps) from the 262 um net of the
   partition clock trunk. Partition scan outputs reach the west-edge ports over about 455 um, the tightest functional-mode
   path after the tree (-11.0 ps).
