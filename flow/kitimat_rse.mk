@@ -43,14 +43,15 @@ BANK_VIEW_FAST := $(PROJECT_ROOT)/$(TOP_BUILD)/views/rse_bank_fast.lib
 TOP_EARLY_VIEWS = BANK_VIEW_LEF=$(BANK_EARLY_LEF) BANK_VIEW_SLOW=$(BANK_EARLY_SLOW) BANK_VIEW_FAST=$(BANK_EARLY_FAST)
 TOP_FINAL_VIEWS = BANK_VIEW_LEF=$(BANK_VIEW_LEF) BANK_VIEW_SLOW=$(BANK_VIEW_SLOW) BANK_VIEW_FAST=$(BANK_VIEW_FAST)
 
-# Run one openroad stage: script, input, partition views (the early ones unless given)
+# Run one openroad stage: script, input, partition views (the early ones unless
+# given), threads (NUM_CORES unless given)
 define top_stage
 	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
 	@echo "== $(TOP) $(notdir $(basename $@))"
 	@start=$$(date +%s); \
 	$(or $(3),$(TOP_EARLY_VIEWS)) TOP_IN=$(2) TOP_OUT=$@.partial TOP_REPORTS=$(TOP_REPORTS) \
 	  LEVEL=$(TOP) STAGE_IN=$(2) STAGE_OUT=$@.partial STAGE_REPORTS=$(TOP_REPORTS) \
-	  $(OPENROAD_RUN) $(1) 2>&1 | tee $(TOP_LOGS)/$(notdir $(basename $@)).log; \
+	  $(OPENROAD) -exit -no_init -threads $(or $(4),$(NUM_CORES)) $(1) 2>&1 | tee $(TOP_LOGS)/$(notdir $(basename $@)).log; \
 	echo "$(notdir $@): $$(( $$(date +%s) - start )) s" | tee -a $(TOP_LOGS)/runtime.txt
 	@mv $@.partial $@
 endef
@@ -200,8 +201,11 @@ $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/5_1_grt.inputs
 $(TOP_BUILD)/5_2_route.inputs: FORCE $(TOP_BUILD)/5_1_grt.odb flow/common/route_detail.tcl $(TOP_SETTINGS) $(TOP_SCRIPTS)/backend.tcl
 	$(call content_stamp,$(filter-out FORCE,$^))
 
+# Detailed routing is the longest stage and runs alone, on 12 threads; the
+# router repeats its result only at a fixed thread count.
+TOP_ROUTE_THREADS := 12
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_2_route.inputs
-	$(call top_stage,flow/common/route_detail.tcl,$(TOP_BUILD)/5_1_grt.odb)
+	$(call top_stage,flow/common/route_detail.tcl,$(TOP_BUILD)/5_1_grt.odb,,$(TOP_ROUTE_THREADS))
 
 # Fill, extraction, netlist and GDS
 # The routed partition's abstract must be the one that the top was routed on
@@ -216,7 +220,7 @@ $(TOP_BUILD)/views/abstract.checked: $(BANK_VIEW_LEF) $(BANK_EARLY_LEF)
 
 # Repair on extracted parasitics and the routed partition's views
 $(TOP_BUILD)/5_3_eco.inputs: FORCE $(TOP_BUILD)/5_2_route.odb flow/common/extract.tcl flow/common/eco.tcl $(TOP_SETTINGS) \
-  $(TOP_BACKEND_FINAL) $(TOP_SDC) $(TOP_BUILD)/views/abstract.checked
+  $(TOP_SCRIPTS)/eco_edits.tcl flow/common/clock_repeaters.tcl $(TOP_BACKEND_FINAL) $(TOP_SDC) $(TOP_BUILD)/views/abstract.checked
 	$(call content_stamp,$(filter-out FORCE,$^))
 
 $(TOP_BUILD)/5_3_eco.odb: export ECO_SPEF = $(TOP_BUILD)/5_2_route.spef

@@ -57,6 +57,15 @@ foreach net [$block getNets] {
   dict set pins [$net getName] [llength [$net getITerms]]
 }
 
+# Level edits that repair cannot make, such as clock-net repeaters
+# They route their own cells globally and leave global-route estimates in
+# place of the extracted parasitics.
+set edits_script $::env(PROJECT_ROOT)/flow/$level/eco_edits.tcl
+if {[file exists $edits_script]} {
+  source $edits_script
+  puts "level edits: [eco_edits] cells"
+}
+
 # Repair
 global_route -start_incremental
 repair_design
@@ -121,9 +130,42 @@ puts "[dict size $touched] nets touched, $rewired wires taken off"
 global_route -end_incremental -congestion_report_file $::env(STAGE_REPORTS)/5_3_eco_congestion.rpt
 set drc_report $::env(STAGE_REPORTS)/5_3_eco_drc.rpt
 # Detailed routing can stop on DRT-1231 (a pin without an access point) on a
-# net that was not touched, so it then routes every signal net again on its
-# guides.
-if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 7 -verbose 1} message]} {
+# net that was not touched. The wires of every net on the named pin's cell are
+# then taken off and routing runs again, up to four times; after that every
+# signal net is routed again on its guides.
+proc route_changes {drc_report} {
+  set block [ord::get_db_block]
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 7 -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set cleared 0
+    foreach line [split $log "\n"] {
+      if {![string match {*DRT-1231*} $line]} {
+        continue
+      }
+      foreach word [split $line] {
+        set inst [$block findInst [file dirname $word]]
+        if {[string first / $word] < 0 || $inst eq "NULL"} {
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+          }
+        }
+        puts "detailed routing stopped on $word: wires of its cell's nets taken off"
+      }
+    }
+    if {!$cleared} {
+      break
+    }
+  }
   puts "incremental detailed routing stopped ($message), routing every signal net again"
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -132,6 +174,7 @@ if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 7 -verbose 1
   }
   detailed_route -output_drc $drc_report -droute_end_iter 7 -verbose 1
 }
+route_changes $drc_report
 set round 0
 while {[check_antennas] && $round < 3} {
   repair_antennas

@@ -1,0 +1,114 @@
+# Clock edits of the routed top, ahead of the ECO's repair
+#
+# The register tree's root buffer clkbuf_0_clk is fed over 262 um from the
+# partition clock trunk's driver at the clock port, and its input slew breaks
+# the limit. A repeater halfway mends the slew, and pad buffers ahead of the
+# root buffer bring that branch back to its arrival, so that the balance
+# between the branches that the tree stage built, and the hold and setup
+# repair made on it, stand. Timing here is on global-route estimates, before
+# and after the edits alike, since the new nets have no extracted parasitics.
+#
+# The lead of the partition clock pins over the top's registers is reported
+# before and after and is not changed: the tree and the repairs after it were
+# balanced to the early partition views, and sign-off times the routed
+# partition's views as they are.
+
+source $::env(PROJECT_ROOT)/flow/common/clock_repeaters.tcl
+
+# The partitions' clock pins, and the cells that the edits add
+set partition_clock_pins {u_bank*/clk}
+set eco_cell_patterns {clock_repeater_*}
+
+proc eco_mean_register_arrival {} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    if {[string match {*DF*} [get_property [$pin instance] ref_name]]} {
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "eco edits: no registers on clk"
+  }
+  return [expr {$total / $count}]
+}
+
+proc eco_latest_partition_pin {} {
+  set latest ""
+  foreach pin [get_pins $::partition_clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$latest eq "" || $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  if {$latest eq ""} {
+    error "eco edits: no partition clock pin matches $::partition_clock_pins"
+  }
+  return $latest
+}
+
+proc eco_view_insertion {lib} {
+  set file [open [file rootname $lib].insertion]
+  set text [read $file]
+  close $file
+  if {![regexp -line {^clk ([0-9.]+)$} $text -> insertion]} {
+    error "eco edits: no insertion of clk beside $lib"
+  }
+  return $insertion
+}
+
+# Legalize the added cells only
+proc eco_legalize_added {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set added 0
+    foreach pattern $::eco_cell_patterns {
+      if {[string match $pattern [$inst getName]]} {
+        set added 1
+      }
+    }
+    if {!$added && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Legalize and route the added cells, and time on the global routes
+proc eco_route_estimate {} {
+  eco_legalize_added
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+
+proc eco_lead_line {label} {
+  set mean [eco_mean_register_arrival]
+  set latest [eco_latest_partition_pin]
+  return [format "%s: registers at %.1f ps, latest partition pin at %.1f ps, lead %.1f ps" \
+    $label $mean $latest [expr {$mean - $latest}]]
+}
+
+proc eco_edits {} {
+  set report [open $::env(STAGE_REPORTS)/5_3_eco_clock.rpt w]
+  puts $report [format "routed partition's insertion: %.1f ps" [eco_view_insertion $::env(BANK_VIEW_SLOW)]]
+  puts $report [eco_lead_line "before, extracted"]
+  estimate_parasitics -global_routing
+  puts $report [eco_lead_line "before, global-route estimates"]
+  # insert_buffer legalizes its cell in an incremental global route, and
+  # stops with signal 8 unless the detailed placer has run in the session
+  eco_legalize_added
+  global_route -start_incremental
+  set added [insert_clock_repeaters $::clock_root_buffer $::partition_pad_buffer \
+    $::partition_arrival_tolerance eco_route_estimate]
+  global_route -end_incremental
+  puts $report "clock repeaters and their pads: $added"
+  puts $report [eco_lead_line "after, global-route estimates"]
+  close $report
+  return $added
+}
