@@ -198,14 +198,14 @@ $(TOP_BUILD)/5_1_grt.inputs: FORCE $(TOP_BUILD)/4_cts.odb flow/common/route_glob
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/5_1_grt.inputs
 	$(call top_stage,flow/common/route_global.tcl,$(TOP_BUILD)/4_cts.odb)
 
-$(TOP_BUILD)/5_2_route.inputs: FORCE $(TOP_BUILD)/5_1_grt.odb flow/common/route_detail.tcl $(TOP_SETTINGS) $(TOP_SCRIPTS)/backend.tcl
+$(TOP_BUILD)/5_2_route.inputs: FORCE $(TOP_BUILD)/5_1_grt.odb $(TOP_SCRIPTS)/route_detail.tcl $(TOP_SETTINGS) $(TOP_SCRIPTS)/backend.tcl
 	$(call content_stamp,$(filter-out FORCE,$^))
 
 # Detailed routing is the longest stage and runs alone, on 12 threads; the
 # router repeats its result only at a fixed thread count.
 TOP_ROUTE_THREADS := 12
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_2_route.inputs
-	$(call top_stage,flow/common/route_detail.tcl,$(TOP_BUILD)/5_1_grt.odb,,$(TOP_ROUTE_THREADS))
+	$(call top_stage,$(TOP_SCRIPTS)/route_detail.tcl,$(TOP_BUILD)/5_1_grt.odb,,$(TOP_ROUTE_THREADS))
 
 # Fill, extraction, netlist and GDS
 # The routed partition's abstract must be the one that the top was routed on

@@ -60,6 +60,10 @@ foreach net [$block getNets] {
 # Level edits that repair cannot make, such as clock-net repeaters
 # They route their own cells globally and leave global-route estimates in
 # place of the extracted parasitics.
+# A level's edits script may also set eco_route_iterations and
+# eco_antenna_rounds, the router's iterations and antenna rounds here.
+set eco_route_iterations 7
+set eco_antenna_rounds 3
 set edits_script $::env(PROJECT_ROOT)/flow/$level/eco_edits.tcl
 if {[file exists $edits_script]} {
   source $edits_script
@@ -137,7 +141,8 @@ proc route_changes {drc_report} {
   set block [ord::get_db_block]
   for {set attempt 0} {$attempt < 4} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 7 -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $::eco_route_iterations -verbose 1} \
+      message]
     set log [utl::teeStringEnd]
     if {!$failed} {
       return
@@ -172,13 +177,13 @@ proc route_changes {drc_report} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  detailed_route -output_drc $drc_report -droute_end_iter 7 -verbose 1
+  detailed_route -output_drc $drc_report -droute_end_iter $::eco_route_iterations -verbose 1
 }
 route_changes $drc_report
 set round 0
-while {[check_antennas] && $round < 3} {
+while {$round < $eco_antenna_rounds && [check_antennas]} {
   repair_antennas
-  detailed_route -output_drc $drc_report -droute_end_iter 7 -verbose 1
+  detailed_route -output_drc $drc_report -droute_end_iter $eco_route_iterations -verbose 1
   incr round
 }
 

@@ -15,6 +15,12 @@
 
 source $::env(PROJECT_ROOT)/flow/common/clock_repeaters.tcl
 
+# The top's first routing pass stops after one iteration (see its detailed
+# routing script), and so does the ECO's routing of the changed nets, with
+# one round of antenna repair.
+set eco_route_iterations 1
+set eco_antenna_rounds 1
+
 # The partitions' clock pins, and the cells that the edits add
 set partition_clock_pins {u_bank*/clk}
 set eco_cell_patterns {clock_repeater_*}
