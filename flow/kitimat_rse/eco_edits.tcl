@@ -15,10 +15,11 @@
 
 source $::env(PROJECT_ROOT)/flow/common/clock_repeaters.tcl
 
-# The top's first routing pass stops after one iteration (see its detailed
-# routing script), and so does the ECO's routing of the changed nets, with
+# The top's first routing pass stops early (see its detailed routing
+# script), and the ECO routes the changed nets in the router's first
+# iteration alone (-droute_end_iter counts from 0 and includes the last), with
 # one round of antenna repair.
-set eco_route_iterations 1
+set eco_route_iterations 0
 set eco_antenna_rounds 1
 
 # The partitions' clock pins, and the cells that the edits add
