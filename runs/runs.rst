@@ -107,6 +107,9 @@ counts from detailed routing.
      - 0 after 3 iterations (derating 0.35)
      - 0 after 5 iterations; sign-off routing and drc pass
      - 110.4 x 189 um
+   * - `kitimat_rse routing 2 <kitimat_rse_route_2.rst>`_
+     - run 12's detailed routing (23,642 markers after two iterations), the marker patches and their cells, the ECO's
+       clock repeater, pads and hold buffers, and the finished top's extracted slack
    * - `kitimat_rse clock tree 1, run 10 <kitimat_rse_cts_1.rst>`_
      - 86fb1e7
      - global route (scratch folder), repair

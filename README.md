@@ -15,11 +15,14 @@ and its port band, holding the egress line buffer and its read logic, along the 
 **The design is not signed off.** The partition is signed off: route 11 (6ac0bae) reaches GDS from committed files with
 no routing marker, +60.2 ps setup and +4.1 ps hold on extracted parasitics, and its whole sign-off run ends in SIGNOFF
 PASS with 27 checks ([rse_bank routing 2](runs/rse_bank_route_2.rst)). The top is placed, clocked and globally routed
-without overflow on early views of the partition. At the first global-route setting (run 11) the router detoured leaf
-clock nets and register-file read nets through the crossbar band, and repair left -286 ps setup and -201 ps hold; at a
-0.10 layer adjustment (run 12) global routing converges in 7 iterations and repair reaches +10.1 ps setup and -27.2 ps hold
-on routed estimates, with one clock slew miss at the register tree's root ([kitimat_rse routing 1](runs/kitimat_rse_route_1.rst)).
-Its detailed routing, GDS and sign-off are still to come.
+without overflow on early views of the partition (run 12, 0.10 layer adjustment), but its detailed routing does not
+converge: the first pass (two router iterations, 2 h 40 min) left 23,642 markers, and the ECO on the routed partition's
+views (a repeater and four pads on the register tree's root net, 56 hold buffers) left 24,719, nearly all in two
+patches of the strip north of the partitions, over the descriptor pool and over a patch of hold buffers
+([kitimat_rse routing 2](runs/kitimat_rse_route_2.rst)). Extracted timing of the first pass was -31.6 ps setup and -26.6 ps
+hold with 110 slew misses; after fill and extraction of the ECO database, -31.7 ps setup (TNS -142.5 ps) and -40.0 ps
+hold. A GDS of this dirty top is built by `make top-gds`; the top has no clean routed database, and its whole sign-off
+has not been run.
 
 ## Targets and results
 
@@ -31,8 +34,8 @@ Its detailed routing, GDS and sign-off are still to come.
 | core clock, top | as above | WNS +15.4 ps, TNS 0, hold +11.4 ps (ideal clocks) | [top placement 2](runs/kitimat_rse_place_2.rst), run 4 (8ebed51) |
 | core clock, partition after the tree | 1.25 ns at SS and FF | WNS +60.2 ps, TNS 0, hold +4.1 ps extracted; sign-off slack passes (+45.9 / +4.1 ps) | [rse_bank routing 2](runs/rse_bank_route_2.rst), route 11 (6ac0bae) |
 | partition routing | no overflow before detailed routing, no DRC markers | 0 overflow after 3 iterations at a 0.35 derating; 0 markers after 5 detailed iterations; sign-off routing and drc pass (drc on a draw of 46 of 228 windows) | [rse_bank routing 2](runs/rse_bank_route_2.rst), route 11 (6ac0bae) |
-| top routing | no overflow before detailed routing | 0 after 7 iterations at a 0.10 derating, on early views of the partition; detailed routing not finished | [kitimat_rse routing 1](runs/kitimat_rse_route_1.rst), run 12 (935db93) |
-| hold after the tree, top | no misses | +9.3 ps with 11,760 hold buffers after the tree (setup -11.0 ps); -27.2 ps hold and +10.1 ps setup after repair on the global route | [kitimat_rse routing 1](runs/kitimat_rse_route_1.rst), run 12 (935db93) |
+| top routing | no overflow before detailed routing, no DRC markers | 0 overflow after 7 iterations at a 0.10 derating, on early views of the partition; 23,642 markers after two detailed iterations, 24,719 after the ECO | [kitimat_rse routing 2](runs/kitimat_rse_route_2.rst), run 12 (45db862, 40e2589) |
+| hold after the tree, top | no misses | +9.3 ps with 11,760 hold buffers after the tree (setup -11.0 ps); -27.2 ps hold and +10.1 ps setup after repair on the global route; -26.6 ps hold and -31.6 ps setup extracted after the first routing pass | [kitimat_rse routing 2](runs/kitimat_rse_route_2.rst), run 12 |
 | partition clock insertion | 200 ps | 239 ps at SS, 160 ps at FF (mean at the flops, extracted) | views of route 11 (`build/kitimat_rse/views/*.insertion`) |
 | partition pins ahead of the top's flops | by the partition's insertion | 271 to 283 ps at SS, 150 to 183 ps at FF (trial) | [top clock tree 1](runs/kitimat_rse_cts_1.rst) |
 | partition utilization | 54% routed | 48.8% placed | [rse_bank placement 1](runs/rse_bank_place_1.rst) |
@@ -111,15 +114,14 @@ Icarus Verilog, Verilator 5, KLayout with its Python module (`$PYTHON_EXE`) and 
 ## Open items
 
 - BIST and JTAG on the top's netlist: the sign-off gate simulation has run only with the top as RTL.
-- The top's detailed routing, ECO on the routed partition's views, fill, extraction and GDS, then its whole sign-off run in
-  every mode. Run 12's global route has no overflow at a 0.10 layer adjustment, which is less derating than the partition
-  needed (0.35). Its detailed routing was stopped in the first iteration, with 25,087 markers open at 40% against 17,028
-  in run 11 at 0.25, so whether it completes is not known. Hold is -27.2 ps after the incremental route of the
-  repaired nets, and the register tree's root buffer sees 434 ps of input slew (limit 320 ps) from the 262 um net of the
-  partition clock trunk. Partition scan outputs reach the west-edge ports over about 455 um, the tightest functional-mode
-  path after the tree (-11.0 ps).
-- An ECO that inserts cells on a routed database is untried: the partition's first ECO (44 hold buffers) stopped on
-  DRT-1231 with 782 unexplained M1 and M2 spacing markers, and the stage now routes every signal net again when that happens.
+- The top's detailed routing: 24,719 markers after the first pass and the ECO, in two patches (x 120 to 200 um over the
+  descriptor pool, whose small gates block M2 to M4 at 34% cell area, and x 300 to 360 um over 1,226 hold buffers). The
+  next placement has to spread the pool into the empty east of the strip and the band above the partitions, and cut the
+  hold buffers there; then the top's GDS and its whole sign-off in every mode. The ECO repairs on global-route estimates
+  once its clock edits have run, and those showed none of the extracted misses (-31.6 ps setup, -26.6 ps hold, 110 slew).
+- An ECO that inserts cells on a clean routed database is untried: the partition's first ECO (44 hold buffers) stopped on
+  DRT-1231 with 782 unexplained M1 and M2 spacing markers. The stage now takes the wires off the nets of the cell that
+  DRT-1231 names and tries again before it routes every net again; the top's ECO (61 cells) met no DRT-1231.
 - The partition's clock insertion is 239 ps at SS against the target of 200 ps, because its 277 clock gates add a level
   that the ungated flops are balanced to. The top makes up for it by delaying its own tree to about 690 ps.
 - The project's own checks on the final data: clamp check, layout check (routed utilization against 54%), UPF check, flat
