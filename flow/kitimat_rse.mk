@@ -201,9 +201,10 @@ $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/5_1_grt.inputs
 $(TOP_BUILD)/5_2_route.inputs: FORCE $(TOP_BUILD)/5_1_grt.odb $(TOP_SCRIPTS)/route_detail.tcl $(TOP_SETTINGS) $(TOP_SCRIPTS)/backend.tcl
 	$(call content_stamp,$(filter-out FORCE,$^))
 
-# Detailed routing is the longest stage and runs alone, on 12 threads; the
-# router repeats its result only at a fixed thread count.
-TOP_ROUTE_THREADS := 12
+# Detailed routing is the longest stage and runs alone, on 14 threads (run 14
+# routed so); the router repeats its result only at a fixed thread count. The
+# ECO, which is mostly detailed routing, runs on the same count.
+TOP_ROUTE_THREADS := 14
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_2_route.inputs
 	$(call top_stage,$(TOP_SCRIPTS)/route_detail.tcl,$(TOP_BUILD)/5_1_grt.odb,,$(TOP_ROUTE_THREADS))
 
@@ -228,7 +229,7 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_3_eco.inputs
 	@mkdir -p $(TOP_LOGS)
 	$(TOP_FINAL_VIEWS) STAGE_IN=$(TOP_BUILD)/5_2_route.odb EXTRACT_SPEF=$(ECO_SPEF) LEVEL=$(TOP) \
 	  $(OPENROAD_RUN) flow/common/extract.tcl > $(TOP_LOGS)/5_2_extract.log 2>&1
-	$(call top_stage,flow/common/eco.tcl,$(TOP_BUILD)/5_2_route.odb,$(TOP_FINAL_VIEWS))
+	$(call top_stage,flow/common/eco.tcl,$(TOP_BUILD)/5_2_route.odb,$(TOP_FINAL_VIEWS),$(TOP_ROUTE_THREADS))
 
 $(TOP_BUILD)/6_final.inputs: FORCE $(TOP_BUILD)/5_3_eco.odb flow/common/finish.tcl $(TOP_SETTINGS) $(TOP_BACKEND_FINAL) $(TOP_SDC)
 	$(call content_stamp,$(filter-out FORCE,$^))

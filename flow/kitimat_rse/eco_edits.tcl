@@ -16,10 +16,12 @@
 source $::env(PROJECT_ROOT)/flow/common/clock_repeaters.tcl
 
 # The top's first routing pass stops early (see its detailed routing
-# script), and the ECO routes the changed nets in the router's first
-# iteration alone (-droute_end_iter counts from 0 and includes the last), with
-# one round of antenna repair.
-set eco_route_iterations 0
+# script) with markers left, so the ECO's routing runs three iterations
+# (-droute_end_iter counts from 0 and includes the last): on a routed database
+# the first of them revisits every region and keeps the wires (run 12's took
+# 56 minutes on 8 threads and left 24,719 markers from 23,642), and the two
+# after it rip up and reroute around the markers. One round of antenna repair.
+set eco_route_iterations 2
 set eco_antenna_rounds 1
 
 # The partitions' clock pins, and the cells that the edits add
