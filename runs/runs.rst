@@ -143,6 +143,24 @@ counts from detailed routing.
      - 0 after 25 iterations (derating 0.40, 0.30, 0.25 on M2 to M4, 0.10 above)
      - 32,736 after iteration 0, 5,872 after iteration 1
      - 485 x 335 um
+   * - `kitimat_rse routing 4, run 14 <kitimat_rse_route_4.rst>`_
+     - 5b79a18
+     - ECO (three router iterations), finishing stage, GDS, whole sign-off
+     - -16.4 (sign-off, extracted)
+     - -53.5 (finishing stage)
+     - -9.2 (sign-off, FF)
+     - as run 14 above
+     - 8,249, 7,119 and 7,065 after the ECO's three iterations (610 shorts in sign-off)
+     - 485 x 335 um
+   * - `kitimat_rse routing 4, run 15 <kitimat_rse_route_4.rst>`_
+     - b7a376e
+     - global route, repair (clock nets split after the tree)
+     - -40.5 (global route)
+     - -441.7 (global route)
+     - -0.4 (global route)
+     - 0 after 20 iterations
+     - not run
+     - 485 x 335 um
 
 Other records
 -------------
@@ -164,6 +182,9 @@ Other records
        clock repeater, pads and hold buffers, and the finished top's extracted slack
    * - `kitimat_rse routing 3 <kitimat_rse_route_3.rst>`_
      - the top's first whole sign-off run (run 12, drc left out), its causes, and run 14's fixes and routing
+   * - `kitimat_rse routing 4 <kitimat_rse_route_4.rst>`_
+     - run 14's ECO, GDS and whole sign-off, the marker map, the project's own checks on its final data, and run 15's
+       clock-net split up to global route
    * - `own checks on final data 1 <own_checks_final_1.rst>`_
      - clamp, layout and UPF checks, flat timing, clock report and the gate-level simulations on run 12's final data
    * - `layout checks 1 <layout_checks_1.rst>`_

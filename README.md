@@ -14,15 +14,21 @@ and its port band, holding the egress line buffer and its read logic, along the 
 
 **The design is not signed off.** The partition is signed off: route 11 (6ac0bae) reaches GDS from committed files with
 no routing marker, +60.2 ps setup and +4.1 ps hold on extracted parasitics, and its whole sign-off run ends in SIGNOFF
-PASS with 27 checks ([rse_bank routing 2](runs/rse_bank_route_2.rst)). The top is not routed clean. Its first whole
-sign-off run, on run 12's dirty final database with drc left out, ended in SIGNOFF FAIL with 21 checks passed (among
-them gatesim with BIST and JTAG on the final netlist, equiv, rtl, structure, grid, power and sdc) and crossings,
-routing, lvs, ir, slack, clocks, electrical and record failed ([kitimat_rse routing 3](runs/kitimat_rse_route_3.rst)).
-The crossings now pass with entries for every crossing, and the shift mode's crossing misses are mended in its
-constraints. Run 14 takes the layout fixes (the logic spread over the whole strip, delay cells for hold, the register
-files off the north pins with their own M5 straps, per-layer route derating). It routed globally with no overflow, and
-its first detailed-routing pass (two iterations) left 5,872 markers, against 23,642 for run 12; its ECO, GDS and
-sign-off are open.
+PASS with 27 checks ([rse_bank routing 2](runs/rse_bank_route_2.rst)). The top is not routed clean. Run 14 (5b79a18) reaches GDS from committed files with 7,065 routing markers after its
+ECO, and its whole sign-off run, with drc run on its own, passed 22 checks (among them crossings, gatesim with BIST and
+JTAG on the final netlist, equiv, power and sdc) and left routing, lvs, ir, slack, clocks, electrical and record open,
+each under its row in `signoff/pending` ([kitimat_rse routing 4](runs/kitimat_rse_route_4.rst)). Against run 12 it
+cut the shorts from 4,295 to 610, the drop from 3.6% to 2.29%, and the slack misses to -16.4 ps setup and -9.2 ps hold
+on a few endpoints; clock-pin slew at the typical corner is still over its limit on 1,154 pins. The top's tree stage now
+also splits slow clock nets by location (b7a376e, run 15), which took the slew misses on placement estimates from 420
+pins to 4 and doubled the hold buffers at global route; run 15 is not routed yet.
+
+## RTL freeze
+
+The RTL is frozen at 2248478, the last commit that changed `rtl/`; the partition's route 11 and the top's runs 12 and
+14 were all synthesized from it. The first full pass's sign-off misses are in the layout (routing, clock tree, timing
+repair, power grid), and none of them calls for an RTL change. From here on an RTL change needs a reason from a report,
+a review finding or a failing test, named in its commit.
 
 ## Targets and results
 
@@ -34,7 +40,8 @@ sign-off are open.
 | core clock, top | as above | WNS +15.4 ps, TNS 0, hold +11.4 ps (ideal clocks) | [top placement 2](runs/kitimat_rse_place_2.rst), run 4 (8ebed51) |
 | core clock, partition after the tree | 1.25 ns at SS and FF | WNS +60.2 ps, TNS 0, hold +4.1 ps extracted; sign-off slack passes (+45.9 / +4.1 ps) | [rse_bank routing 2](runs/rse_bank_route_2.rst), route 11 (6ac0bae) |
 | partition routing | no overflow before detailed routing, no DRC markers | 0 overflow after 3 iterations at a 0.35 derating; 0 markers after 5 detailed iterations; sign-off routing and drc pass (drc on a draw of 46 of 228 windows) | [rse_bank routing 2](runs/rse_bank_route_2.rst), route 11 (6ac0bae) |
-| top routing | no overflow before detailed routing, no DRC markers | run 12: 0 overflow at a 0.10 derating, 23,642 markers after two detailed iterations, 24,719 after the ECO; run 14: 0 overflow after 25 iterations at 0.40/0.30/0.25 on M2 to M4, 32,736 markers after iteration 0 and 5,872 after iteration 1 | [kitimat_rse routing 2](runs/kitimat_rse_route_2.rst), [routing 3](runs/kitimat_rse_route_3.rst) |
+| top routing | no overflow before detailed routing, no DRC markers | run 12: 0 overflow at a 0.10 derating, 24,719 markers after the ECO; run 14: 0 overflow after 25 iterations at 0.40/0.30/0.25 on M2 to M4, 5,872 markers after two detailed iterations, 7,065 after the ECO's three (610 shorts in sign-off) | [kitimat_rse routing 3](runs/kitimat_rse_route_3.rst), [routing 4](runs/kitimat_rse_route_4.rst), run 14 (5b79a18) |
+| top sign-off | SIGNOFF PASS | run 14: 22 checks pass; routing, lvs (316 shorts), ir (2.29%), slack (-16.4 ps setup, -9.2 ps hold), clocks (1,154 pins over 60 ps at TT, port skew 83 ps), electrical (48 slew misses at SS), record open; drc below | [kitimat_rse routing 4](runs/kitimat_rse_route_4.rst), run 14 (5b79a18) |
 | hold after the tree, top | no misses | run 12: +9.3 ps with 11,760 hold buffers; run 14: +4.4 ps with 929 delay cells (setup -15.5 ps), -13.3 ps hold and -54.3 ps setup after repair on the global route | [kitimat_rse routing 3](runs/kitimat_rse_route_3.rst), run 14 (3bcaa9a) |
 | partition clock insertion | 200 ps | 239 ps at SS, 160 ps at FF (mean at the flops, extracted) | views of route 11 (`build/kitimat_rse/views/*.insertion`) |
 | partition pins ahead of the top's flops | by the partition's insertion | 271 to 283 ps at SS, 150 to 183 ps at FF (trial) | [top clock tree 1](runs/kitimat_rse_cts_1.rst) |
@@ -113,19 +120,19 @@ Icarus Verilog, Verilator 5, KLayout with its Python module (`$PYTHON_EXE`) and 
 
 ## Open items
 
-- The top's detailed routing. Run 12 ended with 24,719 markers after the first pass and the ECO. Run 14 spreads the
-  logic over the whole strip, takes 929 hold cells after the tree against 11,760 and derates M2 to M4 in global route,
-  and its first pass left 5,872 markers, densest at x = 180 to 200 um and x = 420 to 460 um
-  ([kitimat_rse routing 3](runs/kitimat_rse_route_3.rst)); more router iterations, its ECO, GDS and whole sign-off are
-  open.
-- The top's sign-off misses on run 12, each with a row in `signoff/pending`: routing and lvs (markers), drc (14
-  rules in the marker patches), ir (3.6% at the register files, against 2%), slack (-31.7 ps setup, -40.0 ps hold, -8.9 ps output hold at
-  `scan_out[0]`), clocks (992 clock pins over 60 ps of slew at TT, port registers up to 143 ps from the mean),
-  electrical (104 slew misses at SS) and record.
-- Clock slew at the typical corner: register-file clock pins hang on register leaves, and the leaves of gated branches
-  spread over 40 to 140 um. Smaller clusters in run 14 still left 420 pins over on placement estimates. The register
-  files need leaves of their own, and the gated branches a split by location.
-- The register files' new M5 straps in run 14 are not yet measured by the ir check.
+- The top's detailed routing. Run 14's ECO left 7,065 markers in three patches north of the partitions: the descriptor
+  pool at x = 170 to 210 um, where one 20 um bin holds 984 markers, its cells fill 41% of it (77 of them clock buffers) and
+  many markers name the pool's gated entry clock nets, and two over the staging slots ([kitimat_rse routing 4](runs/kitimat_rse_route_4.rst),
+  with a map of the markers). On a routed database the ECO's first router iteration raised the markers from 5,872 to
+  8,249, and two more iterations cleared only 1,184. The patches need less logic and fewer clock buffers per bin.
+- The top's sign-off misses on run 14, each with a row in `signoff/pending`: routing and lvs (markers), drc (measured on
+  run 12's GDS), ir (2.29% at the descriptor register files, against 2%), slack (-16.4 ps setup on 5 endpoints, -9.2 ps
+  hold on 3), clocks (1,154 clock pins over 60 ps of slew at TT, port registers up to 83 ps from the mean at SS),
+  electrical (48 slew misses at SS) and record.
+- Clock slew at the typical corner: gated branches and register leaves that drive registers over 40 to 140 um. The
+  tree stage now splits those nets by 20 um squares and gives each register-file clock pin its own buffer (b7a376e),
+  which left 4 pins over on placement estimates against 420, but its global route needed 3,894 hold buffers against
+  1,489 (run 15, not routed yet).
 - An ECO that inserts cells on a clean routed database is untried: the partition's first ECO (44 hold buffers) stopped on
   DRT-1231 with 782 unexplained M1 and M2 spacing markers. The stage now takes the wires off the nets of the cell that
   DRT-1231 names and tries again before it routes every net again; the top's ECO (61 cells) met no DRT-1231.
@@ -149,4 +156,5 @@ Icarus Verilog, Verilator 5, KLayout with its Python module (`$PYTHON_EXE`) and 
   are equivalent to the design and two act only on inputs that the interface forbids, so no test within the interface
   can catch them ([function checks 3](runs/function_checks_3.rst)). Run 12's sign-off run names the same three in the top.
 - The bench's eight runs took 14.9 to 17.3 s of simulation with the machine loaded (load average 10 to 15), against 15 s.
-- RTL is not frozen yet. The freeze waits for the top's clean routing.
+- The APB capture registers' sampling during a core reset (above) is the one RTL change that a later report or test may
+  still call for under the freeze.
