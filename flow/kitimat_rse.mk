@@ -185,7 +185,7 @@ TOP_BACKEND := $(TOP_BACKEND_SCRIPTS) $(BANK_EARLY_SLOW) $(BANK_EARLY_SLOW:.lib=
 TOP_BACKEND_FINAL := $(TOP_BACKEND_SCRIPTS) $(BANK_VIEW_SLOW) $(BANK_VIEW_SLOW:.lib=.insertion) $(BANK_VIEW_FAST) \
   $(BANK_VIEW_FAST:.lib=.insertion)
 
-$(TOP_BUILD)/4_cts.inputs: FORCE $(TOP_BUILD)/3_3_place_dp.odb $(TOP_SCRIPTS)/cts.tcl $(TOP_SETTINGS) $(TOP_BACKEND) $(TOP_SDC)
+$(TOP_BUILD)/4_cts.inputs: FORCE $(TOP_BUILD)/3_3_place_dp.odb $(TOP_SCRIPTS)/cts.tcl $(TOP_SCRIPTS)/clock_split.tcl $(TOP_SETTINGS) $(TOP_BACKEND) $(TOP_SDC)
 	$(call content_stamp,$(filter-out FORCE,$^))
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_cts.inputs

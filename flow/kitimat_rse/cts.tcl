@@ -3,6 +3,7 @@
 source $::env(PROJECT_ROOT)/flow/kitimat_rse/settings.tcl
 source $::env(PROJECT_ROOT)/flow/kitimat_rse/backend.tcl
 source $::env(PROJECT_ROOT)/flow/common/macro_clocks.tcl
+source $::env(PROJECT_ROOT)/flow/kitimat_rse/clock_split.tcl
 
 read_db $::env(STAGE_IN)
 source $::env(PROJECT_ROOT)/flow/kitimat_rse/corners.tcl
@@ -30,8 +31,12 @@ if {[llength $gates] != $partition_count} {
 set_wire_rc -clock -layer $clock_wire_layer
 # With the builder's own clusters, 469 clock pins of run 13's tree had more
 # than the 60 ps of slew that sign-off allows at the typical corner, behind
-# BUFx12f leaves of ten sinks spread over the strip. Smaller clusters keep
-# each leaf net short.
+# BUFx12f leaves of ten sinks spread over the strip. Run 14's smaller clusters
+# still left 420 pins over on placement estimates: the builder clusters only
+# the leaves, and the upper levels of small gated trees (the descriptor pool's
+# entries, the staging metadata, the schedulers' issue clocks) drive registers
+# directly over 40 to 140 um, while the register files' pins slow the leaves
+# that they hang on. The nets are split by location after the tree below.
 set clock_cluster_diameter 20
 set clock_cluster_size 10
 # Leave out dummy loads, because the tree builder stopped on a missing master
@@ -45,6 +50,17 @@ attach_macro_clocks $detached $clock_leaf_pattern
 # The clock port lies on the west edge and the tree's root near the strip's
 # middle, and that net reached 434 ps of slew after routing in run 12.
 repair_clock_nets
+
+# Split the clock nets whose register sinks are slow, and give each register
+# file clock pin a buffer of its own
+# On run 14's placement, a slew limit of 55 ps at the slow corner on placement
+# estimates split 206 nets with 1,220 buffers, and left 4 clock pins over 60 ps
+# at the typical corner (the partition clock pins, at up to 71 ps) against
+# 420, with the same 930 hold cells after repair.
+set clock_split_slew 55.0
+set clock_split_side 20.0
+set clock_split_buffer BUFx4_ASAP7_75t_L
+split_clock_nets $clock_split_buffer $clock_split_slew $clock_split_side clock_split fakeregfile*
 
 # Latest arrival at a pin over both corners, in ps
 proc arrival_at {pin_name} {
