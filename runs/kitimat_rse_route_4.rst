@@ -94,12 +94,32 @@ The shift mode's one miss apart from the functional ones was raw ``preset_n`` in
 synchronizer. 1f9e680 gives the three raw resets the functional mode's exception in the shift mode too (no hold check into
 their synchronizers, which the configuration lists as reset crossings and the crossings check traces).
 
+The project's own checks on run 14's final data
+-----------------------------------------------
+
+With the defaults, which read ``build/kitimat_rse/6_final.*`` and ``build/rse_bank/6_final.*`` (run 14 and route 11),
+and output folders outside the checkout (``CHECKS_OUT``, ``GATE_BUILD``, ``FLAT_BUILD``):
+
+- ``make upf-check``: 50 passed, 0 failed. ``make clamp-check``: 2,152 partition outputs each drive one clamp, 0
+  breaches. ``make layout-check``: 16 passed (partition utilization 52.33% against 54%, channels 4.03 to 8.72 um, die
+  1.448:1, SLVT 18.03% of the partition's logic cells and 2.76% of the top's).
+- ``make sim-reset``, ``sim-scan`` (47 chains, longest 959, shifted 1,023 times) and ``sim-power-off``: all pass.
+- ``make flat-timing FLAT_JOBS=3`` failed, on the top's own misses, which equal sign-off's: -16.4 ps setup (func, slow,
+  5 endpoints; off, -13.4 ps, 4), -9.2 ps hold (func, shift and off, fast, 3 endpoints). Paths inside the partitions and
+  across their boundary pass in every mode and corner (worst hold +4.0 ps at fast), and each partition copy is within
+  1.8 ps of the partition timed alone.
+- ``make clock-report`` failed: the partitions' flops arrive -51.0, -9.1, +6.8 and +4.6 ps from the top flops' mean at
+  the slow corner and -41.9, +0.2, +30.9 and +37.8 ps at the fast one, against a bound of 30 ps (run 12: 64 to 101 ps
+  ahead at the slow corner).
+
 What this record leaves open
 ----------------------------
 
 - The markers, in the three patches of the picture above: the pool's gated clock trees and logic at 41% of a bin.
 - Clock-pin slew at TT and the port skew (see run 15 below), the drop at the register files (2.29%), the slew misses,
   and the last setup and hold misses, each a few endpoints.
+- u_bank0's clock pin arrives 51 ps early at the slow corner against the top's flops: the trunk's taps are balanced on
+  the early views and placement estimates, and nothing balances them again after routing.
 
 Run 15 to global route: clock nets split by location
 -----------------------------------------------------
