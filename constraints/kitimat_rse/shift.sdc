@@ -57,14 +57,20 @@ set_output_delay {*}$jtag -max 2500 [get_ports {scan_out[14]}]
 set_output_delay {*}$jtag -min 0 [get_ports {scan_out[14]}]
 
 # Resets
-# Every reset synchronizer stage is a scan flop here, so a reset port takes
-# the scan ports' budget.
-set_input_delay {*}$core -max 2500 [get_ports rst_n]
-set_input_delay {*}$core -min 0 [get_ports rst_n]
-set_input_delay {*}$apb -max 2500 [get_ports preset_n]
-set_input_delay {*}$apb -min 0 [get_ports preset_n]
-set_input_delay {*}$jtag -max 2500 [get_ports trst_n]
-set_input_delay {*}$jtag -min 0 [get_ports trst_n]
+# The raw resets are asynchronous, as in the functional mode: each enters only
+# the first stage of its own domain's reset synchronizer, and trst_n also
+# clears the BIST request synchronizer in the core clock; the sign-off
+# configuration lists each as a reset crossing, which the crossings check
+# traces. A synchronizer's first stage resolves an asynchronous edge, so these
+# paths have no hold check. Their delay is bounded by the scan ports' budget of
+# 2.5 ns, counted from the clock edge itself. On run 14 the hold check from
+# preset_n into the APB reset synchronizer, with the port timed as a
+# synchronous input, missed by 26.0 ps at SS.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock pclk [get_ports preset_n]
+set_input_delay 0 -clock tck [get_ports trst_n]
+set_max_delay 2500 -ignore_clock_latency -from [get_ports {rst_n preset_n trst_n}]
+set_false_path -hold -from [get_ports {rst_n preset_n trst_n}]
 
 # Functional ports
 # Their registers shift with the chains, so the ports keep the budgets of the
@@ -103,13 +109,3 @@ set_max_delay 1250 -ignore_clock_latency -from $jtag_registers -to [get_clocks c
 set_false_path -hold -from $jtag_registers -to [get_clocks clk]
 set_max_delay 1250 -ignore_clock_latency -from $core_registers -to [get_clocks tck]
 set_false_path -hold -from $core_registers -to [get_clocks tck]
-
-# Raw resets into their synchronizers
-# Each raw reset enters only the first stage of its own domain's reset
-# synchronizer, and trst_n also clears the BIST request synchronizer in the
-# core clock; the sign-off configuration lists each as a reset crossing, which
-# the crossings check traces. A synchronizer's first stage resolves an
-# asynchronous edge, so, as in the functional mode, these paths have no hold
-# check; their setup keeps the ports' shift budgets. On run 14 the hold check
-# from preset_n into the APB reset synchronizer missed by 26.0 ps at SS.
-set_false_path -hold -from [get_ports {rst_n preset_n trst_n}]
