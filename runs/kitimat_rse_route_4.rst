@@ -91,8 +91,36 @@ Against run 12 (`kitimat_rse routing 3 <kitimat_rse_route_3.rst>`_): shorts 4,29
 got worse (992 to 1,154 pins over, worst 179 to 246 ps at ``u_ingress.write_data[191]``).
 
 The shift mode's one miss apart from the functional ones was raw ``preset_n`` into the first stage of the APB reset
-synchronizer. 1f9e680 gives the three raw resets the functional mode's exception in the shift mode too (no hold check into
-their synchronizers, which the configuration lists as reset crossings and the crossings check traces).
+synchronizer, timed there as a synchronous input with the scan ports' budget. 1f9e680 cut the hold check from the three
+raw resets into their synchronizers (which the configuration lists as reset crossings and the crossings check traces),
+and a second run of the same groups with ``--record`` (``build/signoff_top_s8b``) then failed constrained: "3 ports are
+timed against a clock for setup, with hold cut (give an asynchronous one a set_max_delay): preset_n, rst_n, trst_n". CI
+failed on the same item in its early run of the synthesized top. 4d538e4 treats the raw resets in the shift mode as the
+functional mode does: input delay 0 at the clock edge, a 2.5 ns ``set_max_delay -ignore_clock_latency`` (the scan ports'
+budget) and no hold check. ``signoff run --early`` on the synthesized top then passed exceptions, constrained and sdc.
+Record failed in that run only because the pending row for it was still there, and the row was removed.
+
+The same groups at 4d538e4 with ``--record`` (``build/signoff_top_s8c``) then ended in SIGNOFF PARTIAL with 22 checks
+passed, constrained among them, and every failing item under a pending row. The shift mode keeps only the functional
+hold misses (-9.2 ps at FF, 3 endpoints). The run wrote the top's 15 figures to ``runs/signoff.csv`` (setup slack
+-0.016377 ns, hold slack -0.009223 ns, power 257.03 mW, 50,811 cells at synthesis, among them).
+
+drc on run 14
+-------------
+
+``signoff run -j 2 signoff/kitimat_rse.toml --only drc --out build/signoff_top_s8_drc`` on run 14's GDS took 7,352 s and
+failed 11 of 14 items, on the same draw of 334 of the die's 1,666 windows as run 12's. Of the 493 markers in the
+failing rules (``drc/violations.txt``), 239 lie in the pool's patch (x = 160 to 220 um, y = 240 to 300 um), 26 at the
+west edge (x under 5 um; the M3 width and V3 spacing markers at the pins there, y = 253.5 and 285.4 um) and the rest in
+the staging patches and around them::
+
+   fail rule/M4.S.2: 148 of 'Min. horizontal spacing between M4 : 40nm'        (run 12: 866)
+   fail rule/M4.AUX.3: 118 of 'M4 may not bend'                                (run 12: 614)
+   fail rule/M4.S.1: 92 of 'Min. vertical spacing between M4 : 24nm'           (run 12: 504)
+   fail rule/V4.S.1-2-3: 56 of 'Min. spacing between V4 : 33nm'                (run 12: 203)
+   fail rule/M5.S.2: 32, V5.S.1-2-3: 24, M6.S.2: 8, V6.S.1-2-3: 5
+   fail rule/M3.W.1: 4, V3.S.2: 4, V3.S.1: 2                                    (west-edge pins)
+   note: 265160 markers lie in 17 rules that stock blocks break too, and are not judged
 
 The project's own checks on run 14's final data
 -----------------------------------------------
@@ -111,6 +139,16 @@ and output folders outside the checkout (``CHECKS_OUT``, ``GATE_BUILD``, ``FLAT_
 - ``make clock-report`` failed: the partitions' flops arrive -51.0, -9.1, +6.8 and +4.6 ps from the top flops' mean at
   the slow corner and -41.9, +0.2, +30.9 and +37.8 ps at the fast one, against a bound of 30 ps (run 12: 64 to 101 ps
   ahead at the slow corner).
+
+Hand-off views
+--------------
+
+``make handoff`` after the GDS wrote the top's abstract and its Liberty views at the three corners (one session each,
+from ``6_final.odb`` and its SPEF, about 4 minutes in all) and collected both levels under ``build/handoff``: GDS, LEF,
+Liberty (slow, typical, fast), netlist, SPEF (slow and fast, the same extraction rules in ASAP7), the SDC of every mode,
+and the top's UPF. After the last shift-constraint change, ``make handoff`` ran again with every view marked as
+up to date (``-o``), since HEAD's tree stage has changed since run 14, so that only the copies were refreshed and the
+SDC in ``build/handoff`` is the committed one.
 
 What this record leaves open
 ----------------------------

@@ -16,8 +16,8 @@ and its port band, holding the egress line buffer and its read logic, along the 
 no routing marker, +60.2 ps setup and +4.1 ps hold on extracted parasitics, and its whole sign-off run ends in SIGNOFF
 PASS with 27 checks ([rse_bank routing 2](runs/rse_bank_route_2.rst)). The top is not routed clean. Run 14 (5b79a18) reaches GDS from committed files with 7,065 routing markers after its
 ECO, and its whole sign-off run, with drc run on its own, passed 22 checks (among them crossings, gatesim with BIST and
-JTAG on the final netlist, equiv, power and sdc) and left routing, lvs, ir, slack, clocks, electrical and record open,
-each under its row in `signoff/pending` ([kitimat_rse routing 4](runs/kitimat_rse_route_4.rst)). Against run 12 it
+JTAG on the final netlist, equiv, power and sdc), recorded its figures, and left routing, lvs, ir, slack, clocks and
+electrical open, each under its row in `signoff/pending`; drc fails 11 rules in the marker patches ([kitimat_rse routing 4](runs/kitimat_rse_route_4.rst)). Against run 12 it
 cut the shorts from 4,295 to 610, the drop from 3.6% to 2.29%, and the slack misses to -16.4 ps setup and -9.2 ps hold
 on a few endpoints; clock-pin slew at the typical corner is still over its limit on 1,154 pins. The top's tree stage now
 also splits slow clock nets by location (b7a376e, run 15), which took the slew misses on placement estimates from 420
@@ -41,7 +41,7 @@ a review finding or a failing test, named in its commit.
 | core clock, partition after the tree | 1.25 ns at SS and FF | WNS +60.2 ps, TNS 0, hold +4.1 ps extracted; sign-off slack passes (+45.9 / +4.1 ps) | [rse_bank routing 2](runs/rse_bank_route_2.rst), route 11 (6ac0bae) |
 | partition routing | no overflow before detailed routing, no DRC markers | 0 overflow after 3 iterations at a 0.35 derating; 0 markers after 5 detailed iterations; sign-off routing and drc pass (drc on a draw of 46 of 228 windows) | [rse_bank routing 2](runs/rse_bank_route_2.rst), route 11 (6ac0bae) |
 | top routing | no overflow before detailed routing, no DRC markers | run 12: 0 overflow at a 0.10 derating, 24,719 markers after the ECO; run 14: 0 overflow after 25 iterations at 0.40/0.30/0.25 on M2 to M4, 5,872 markers after two detailed iterations, 7,065 after the ECO's three (610 shorts in sign-off) | [kitimat_rse routing 3](runs/kitimat_rse_route_3.rst), [routing 4](runs/kitimat_rse_route_4.rst), run 14 (5b79a18) |
-| top sign-off | SIGNOFF PASS | run 14: 22 checks pass; routing, lvs (316 shorts), ir (2.29%), slack (-16.4 ps setup, -9.2 ps hold), clocks (1,154 pins over 60 ps at TT, port skew 83 ps), electrical (48 slew misses at SS), record open; drc below | [kitimat_rse routing 4](runs/kitimat_rse_route_4.rst), run 14 (5b79a18) |
+| top sign-off | SIGNOFF PASS | run 14: 22 checks pass and the figures are recorded; routing, lvs (316 shorts), ir (2.29%), slack (-16.4 ps setup, -9.2 ps hold), clocks (1,154 pins over 60 ps at TT, port skew 83 ps), electrical (48 slew misses at SS) open; drc, run on its own, fails 11 rules (493 markers, 239 in the pool's patch) | [kitimat_rse routing 4](runs/kitimat_rse_route_4.rst), run 14 (5b79a18) |
 | hold after the tree, top | no misses | run 12: +9.3 ps with 11,760 hold buffers; run 14: +4.4 ps with 929 delay cells (setup -15.5 ps), -13.3 ps hold and -54.3 ps setup after repair on the global route | [kitimat_rse routing 3](runs/kitimat_rse_route_3.rst), run 14 (3bcaa9a) |
 | partition clock insertion | 200 ps | 239 ps at SS, 160 ps at FF (mean at the flops, extracted) | views of route 11 (`build/kitimat_rse/views/*.insertion`) |
 | partition pins ahead of the top's flops | by the partition's insertion | 271 to 283 ps at SS, 150 to 183 ps at FF (trial) | [top clock tree 1](runs/kitimat_rse_cts_1.rst) |
@@ -126,9 +126,9 @@ Icarus Verilog, Verilator 5, KLayout with its Python module (`$PYTHON_EXE`) and 
   with a map of the markers). On a routed database the ECO's first router iteration raised the markers from 5,872 to
   8,249, and two more iterations cleared only 1,184. The patches need less logic and fewer clock buffers per bin.
 - The top's sign-off misses on run 14, each with a row in `signoff/pending`: routing and lvs (markers), drc (measured on
-  run 12's GDS), ir (2.29% at the descriptor register files, against 2%), slack (-16.4 ps setup on 5 endpoints, -9.2 ps
+  run 14's GDS, 11 rules on 334 of 1,666 windows), ir (2.29% at the descriptor register files, against 2%), slack (-16.4 ps setup on 5 endpoints, -9.2 ps
   hold on 3), clocks (1,154 clock pins over 60 ps of slew at TT, port registers up to 83 ps from the mean at SS),
-  electrical (48 slew misses at SS) and record.
+  electrical (48 slew misses at SS).
 - Clock slew at the typical corner: gated branches and register leaves that drive registers over 40 to 140 um. The
   tree stage now splits those nets by 20 um squares and gives each register-file clock pin its own buffer (b7a376e),
   which left 4 pins over on placement estimates against 420, but its global route needed 3,894 hold buffers against
