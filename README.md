@@ -138,11 +138,13 @@ Icarus Verilog, Verilator 5, KLayout with its Python module (`$PYTHON_EXE`) and 
   DRT-1231 names and tries again before it routes every net again; the top's ECO (61 cells) met no DRT-1231.
 - The partition's clock insertion is 239 ps at SS against the target of 200 ps, because its 277 clock gates add a level
   that the ungated flops are balanced to. The top makes up for it by delaying its own tree to about 690 ps. Flat timing
-  on run 12 shows the partitions' flops clocked 64 to 101 ps ahead of the top's mean at SS
-  ([own checks on final data 1](runs/own_checks_final_1.rst)).
-- The project's own checks on run 12's final data: clamp, layout and UPF checks and the scan, power-off and reset
-  simulations pass; flat timing and the clock report fail on the top's real misses above. The finishing stage's netlist
-  keeps tap, filler and decap cells, so the cross-level checks read netlists written without them.
+  showed the partitions' flops 64 to 101 ps ahead of the top's mean at SS on run 12
+  ([own checks on final data 1](runs/own_checks_final_1.rst)) and -51.0 to +6.8 ps from it on run 14.
+- The project's own checks on run 14's final data: clamp, layout and UPF checks and the scan, power-off and reset
+  simulations pass; flat timing fails on the top's misses above, which equal sign-off's, and the clock report on the
+  partitions' flops arriving -51.0 to +37.8 ps from the top's mean against 30 ps
+  ([kitimat_rse routing 4](runs/kitimat_rse_route_4.rst)). The finishing stage's netlist keeps tap, filler and decap
+  cells, so the cross-level checks read netlists written without them.
 - During a core reset the APB side's capture registers in the core take pclk data every cycle, which can go metastable
   while APB writes. Everything that reads them is held by the core reset, and they are loaded again at the next request,
   so no wrong value leaves them; no test covers it.
