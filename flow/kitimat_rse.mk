@@ -159,7 +159,7 @@ $(TOP_BUILD)/3_1_place_gp.inputs: FORCE $(TOP_BUILD)/2_3_pdn.odb $(TOP_SCRIPTS)/
 $(TOP_BUILD)/3_1_place_gp.odb: $(TOP_BUILD)/3_1_place_gp.inputs
 	$(call top_stage,$(TOP_SCRIPTS)/place.tcl,$(TOP_BUILD)/2_3_pdn.odb)
 
-$(TOP_BUILD)/3_2_scan_stitch.inputs: FORCE $(TOP_BUILD)/3_1_place_gp.odb $(TOP_SCRIPTS)/scan_stitch.tcl $(TOP_SETTINGS) flow/common/scan_order.tcl
+$(TOP_BUILD)/3_2_scan_stitch.inputs: FORCE $(TOP_BUILD)/3_1_place_gp.odb $(TOP_SCRIPTS)/scan_stitch.tcl $(TOP_SCRIPTS)/gate_clones.tcl $(TOP_SETTINGS) flow/common/scan_order.tcl
 	$(call content_stamp,$(filter-out FORCE,$^))
 
 $(TOP_BUILD)/3_2_scan_stitch.odb: $(TOP_BUILD)/3_2_scan_stitch.inputs

@@ -41,9 +41,13 @@ set clock_cluster_diameter 20
 set clock_cluster_size 10
 # Leave out dummy loads, because the tree builder stopped on a missing master
 # for its dummy inverter (CTS-0118).
+# Only the port nets get a tree. Each clock gate and clone drives a cluster
+# that its own drive holds within the slew limit, and the builder otherwise
+# grew three buffers under every clone (6,700 in a trial on run 16).
+set tree_nets [lmap port {clk pclk tck} {[[$block findBTerm $port] getNet] getName}]
 clock_tree_synthesis -sink_clustering_enable -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_max_diameter $clock_cluster_diameter -sink_clustering_size $clock_cluster_size \
-  -dont_use_dummy_load
+  -dont_use_dummy_load -clk_nets $tree_nets
 attach_macro_clocks $detached $clock_leaf_pattern
 
 # Buffer the long nets ahead of the tree roots
@@ -326,25 +330,32 @@ foreach corner {slow fast} {
 puts [format "partition insertion: %.1f ps slow, %.1f ps fast" $partition_insertion \
   [view_insertion $::env(BANK_VIEW_FAST)]]
 
-# Count hold misses by where they start
+# Count hold misses by where they start and end
+proc hold_kind {name} {
+  if {[string first / $name] < 0} {
+    return port
+  } elseif {[string match u_bank* $name]} {
+    return partition
+  }
+  return register
+}
 proc hold_summary {} {
   set counts {}
+  set worst {}
   foreach path [find_timing_paths -path_delay min -group_path_count 100000 -slack_max 0] {
     set start [get_full_name [get_property $path startpoint]]
+    set end [get_property $path endpoint]
+    regsub {\[[0-9]+\]$} [get_property $end name] {} pin
+    set kind "[hold_kind $start] to [hold_kind [get_full_name $end]] $pin"
     set slack [get_property $path slack]
-    if {[string first / $start] < 0} {
-      set kind port
-    } elseif {[string match u_bank* $start]} {
-      set kind partition
-    } else {
-      set kind register
-    }
     dict incr counts $kind
-    if {![dict exists $counts $kind\_worst] || $slack < [dict get $counts $kind\_worst]} {
-      dict set counts $kind\_worst $slack
+    if {![dict exists $worst $kind] || $slack < [dict get $worst $kind]} {
+      dict set worst $kind $slack
     }
   }
-  puts "hold misses by start: $counts"
+  foreach kind [lsort [dict keys $counts]] {
+    puts [format "hold misses, %s: %d, worst %.1f ps" $kind [dict get $counts $kind] [dict get $worst $kind]]
+  }
 }
 
 # Repair setup, then hold at both corners

@@ -2,8 +2,16 @@
 
 source $::env(PROJECT_ROOT)/flow/kitimat_rse/settings.tcl
 source $::env(PROJECT_ROOT)/flow/common/scan_order.tcl
+source $::env(PROJECT_ROOT)/flow/kitimat_rse/gate_clones.tcl
 
 read_db $::env(TOP_IN)
+
+# Clone the clock gates by their flops' clusters
+# The chains are ordered by clock group, so the clones come first. Stitched by
+# gate ahead of them, 1,178 scan hops between the pool entries' clones missed
+# hold before repair on run 16's placement.
+clone_clock_gates $clone_gate_pattern $clone_skip_pattern $clone_gate_master \
+  $clone_load_budget $clone_pin_cap $clone_wire_cap
 
 # Remove a net left without a load, with the cells that drove only it
 # The tied-low scan outputs were driven through buffers whose nets keep the

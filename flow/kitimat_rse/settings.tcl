@@ -92,6 +92,17 @@ set relief_bin 10.0
 set relief_threshold 0.30
 set relief_padding 3
 
+# Clock gate clones, ahead of legalization
+# Budget, flop clock pin and clock wire in fF, from the SS tables of the
+# clone's master (see the clone script)
+set clone_gate_pattern ICG*
+# The partition clock gates have a trunk of their own
+set clone_skip_pattern {partition*.u_clock_gate.u_icg}
+set clone_gate_master ICGx4_ASAP7_75t_R
+set clone_load_budget 12.0
+set clone_pin_cap 0.48
+set clone_wire_cap 0.145
+
 # Scan
 set scan_flop_map {
   DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3
