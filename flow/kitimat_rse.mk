@@ -214,7 +214,17 @@ $(TOP_BUILD)/5_2_route.inputs: FORCE $(TOP_BUILD)/5_1_grt.odb $(TOP_SCRIPTS)/rou
 # routed so); the router repeats its result only at a fixed thread count. The
 # ECO, which is mostly detailed routing, runs on the same count.
 TOP_ROUTE_THREADS := 14
+$(TOP_BUILD)/5_2_route.odb: export ROUTE_CHECKPOINT = $(TOP_BUILD)/5_2_route.checkpoint.odb
+$(TOP_BUILD)/5_2_route.odb: export ROUTE_INPUTS = $(TOP_BUILD)/5_2_route.inputs
+$(TOP_BUILD)/5_2_route.odb: export ROUTE_PHASE = finish
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_2_route.inputs
+	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
+	@echo "== $(TOP) 5_2_route checkpoint"
+	@start=$$(date +%s); \
+	ROUTE_PHASE=checkpoint $(TOP_EARLY_VIEWS) STAGE_IN=$(TOP_BUILD)/5_1_grt.odb STAGE_REPORTS=$(TOP_REPORTS) LEVEL=$(TOP) \
+	  $(OPENROAD) -exit -no_init -threads $(TOP_ROUTE_THREADS) $(TOP_SCRIPTS)/route_detail.tcl 2>&1 \
+	  | tee $(TOP_LOGS)/5_2_route_checkpoint.log; \
+	echo "5_2_route.checkpoint.odb: $$(( $$(date +%s) - start )) s" | tee -a $(TOP_LOGS)/runtime.txt
 	$(call top_stage,$(TOP_SCRIPTS)/route_detail.tcl,$(TOP_BUILD)/5_1_grt.odb,,$(TOP_ROUTE_THREADS))
 
 # Fill, extraction, netlist and GDS
