@@ -3,9 +3,13 @@ include = ["signoff/kitimat_rse.limits.toml", "signoff/kitimat_rse_bumps.toml"]
 design = "designs/kitimat_rse.json"
 patience = 4
 
+# The logic checks can read an earlier stage: -D stage=4_cts
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/kitimat_rse/1_synth.v"
-odb = "build/kitimat_rse/6_final.odb"
+odb = "build/kitimat_rse/$stage.odb"
 gds = "build/kitimat_rse/6_final.gds"
 
 [[mode]]
