@@ -50,11 +50,6 @@ clock_tree_synthesis -sink_clustering_enable -root_buf $clock_root_buffer -buf_l
   -dont_use_dummy_load -clk_nets $tree_nets
 attach_macro_clocks $detached $clock_leaf_pattern
 
-# Buffer the long nets ahead of the tree roots
-# The clock port lies on the west edge and the tree's root near the strip's
-# middle, and that net reached 434 ps of slew after routing in run 12.
-repair_clock_nets
-
 # Split the clock nets whose register sinks are slow, and give each register
 # file clock pin a buffer of its own
 # On run 14's placement, a slew limit of 55 ps at the slow corner on placement
@@ -66,88 +61,44 @@ set clock_split_side 20.0
 set clock_split_buffer BUFx4_ASAP7_75t_L
 split_clock_nets $clock_split_buffer $clock_split_slew $clock_split_side clock_split fakeregfile*
 
-# Latest arrival at a pin over both corners, in ps
-proc arrival_at {pin_name} {
+# Latest arrival at a pin at each corner, in ps
+proc corner_arrivals {pin_name} {
   set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
   set paths [$vertex path_iterator rise max]
-  set worst ""
-  while {[$paths has_next]} {
-    set arrival [[$paths next] arrival]
-    if {$worst eq "" || $arrival > $worst} {
-      set worst $arrival
-    }
-  }
-  $paths finish
-  if {$worst eq ""} {
-    error "no clock arrival at $pin_name"
-  }
-  return [expr {$worst * 1e12}]
-}
-
-# Latest arrival at a pin at one corner, in ps
-proc corner_arrival_at {pin_name corner} {
-  set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
-  set paths [$vertex path_iterator rise max]
-  set worst ""
+  set latest {}
   while {[$paths has_next]} {
     set path [$paths next]
-    if {[lindex [$path tag] 1] ne $corner} {
-      continue
-    }
-    set arrival [$path arrival]
-    if {$worst eq "" || $arrival > $worst} {
-      set worst $arrival
+    set corner [lindex [$path tag] 1]
+    set arrival [expr {[$path arrival] * 1e12}]
+    if {![dict exists $latest $corner] || $arrival > [dict get $latest $corner]} {
+      dict set latest $corner $arrival
     }
   }
   $paths finish
-  if {$worst eq ""} {
-    error "no clock arrival at $pin_name at the $corner corner"
-  }
-  return [expr {$worst * 1e12}]
-}
-
-proc mean_register_arrival {} {
-  set total 0.0
-  set count 0
-  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-    if {![string match {*DF*} [get_property [$pin instance] ref_name]]} {
-      continue
+  foreach corner {slow fast} {
+    if {![dict exists $latest $corner]} {
+      error "no clock arrival at $pin_name at the $corner corner"
     }
-    set total [expr {$total + [arrival_at [get_full_name $pin]]}]
-    incr count
   }
-  puts "$count registers on clk"
-  return [expr {$total / $count}]
+  return [list [dict get $latest slow] [dict get $latest fast]]
 }
 
-# Partition insertion from its slow view, in ps
-# The view session writes the mean clock arrival at the partition's flops
-# beside the view.
-proc view_insertion {lib} {
-  set file [open [file rootname $lib].insertion]
-  set text [read $file]
-  close $file
-  if {![regexp -line {^clk ([0-9.]+)$} $text -> insertion]} {
-    error "no insertion of clk beside $lib"
+# Mean arrival at the given register clock pins at each corner, in ps
+proc register_means {pins} {
+  set slow 0.0
+  set fast 0.0
+  foreach pin $pins {
+    lassign [corner_arrivals $pin] pin_slow pin_fast
+    set slow [expr {$slow + $pin_slow}]
+    set fast [expr {$fast + $pin_fast}]
   }
-  return $insertion
+  return [list [expr {$slow / [llength $pins]}] [expr {$fast / [llength $pins]}]]
 }
 
-# Feed the partition clock gates by a trunk of their own
-# The partition pins must arrive ahead of the top's registers by the
-# partition's insertion, and the far partitions lie 400 um and more from the
-# clock port. Two buffers at the port split the clock: one drives the tree,
-# the other a trunk down the west edge and east along the gates' row, where
-# each gate taps its nearest trunk buffer. The tree is then delayed at its
-# driver until the latest partition pin leads the registers by the
-# insertion, and the gates that lead by more are padded.
-set dbu [$block getDbUnitsPerMicron]
-set port_net [[$block findBTerm clk] getNet]
-set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2 + int(2.0 * $dbu)}]
-set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
-set trunk_master [[ord::get_db] findMaster $partition_trunk_buffer]
-set pad_master [[ord::get_db] findMaster $partition_pad_buffer]
+proc update_timing {} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
 
 # Insert a buffer at a place, driven from a net, and move the given sinks onto it
 proc trunk_buffer {master name x y source_net sinks} {
@@ -180,9 +131,334 @@ proc input_of {net_name} {
   }
 }
 
+# Partition insertion from its view, in ps
+# The view session writes the mean clock arrival at the partition's flops
+# beside the view.
+proc view_insertion {lib} {
+  set file [open [file rootname $lib].insertion]
+  set text [read $file]
+  close $file
+  if {![regexp -line {^clk ([0-9.]+)$} $text -> insertion]} {
+    error "no insertion of clk beside $lib"
+  }
+  return $insertion
+}
+
+# Level the port registers
+# Sign-off holds the registers on port paths within 62.5 ps of their mean
+# arrival at every corner, and read 83 ps on run 14. On the placement with
+# cloned gates, the tree left them at -44 to +52 ps of their mean at SS on
+# estimates, the gated ones late. The early registers of each clock net are
+# moved onto a pad buffer at their centre, and the late ones (or their gate,
+# when the gate's registers are late as a whole) onto the net ahead of their
+# buffer, until all lie within the tolerance.
+proc port_registers {inputs outputs} {
+  set block [ord::get_db_block]
+  set clocked {}
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    dict set clocked [get_full_name [$pin instance]] 1
+  }
+  set found {}
+
+  # Walk forward from the inputs to the first registers
+  set seen {}
+  set queue [lmap port $inputs {[$block findBTerm $port] getNet}]
+  while {[llength $queue]} {
+    set net [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[$master isSequential]} {
+        if {![string match ICG* [$master getName]] && [dict exists $clocked [string map {\\ {}} [$inst getName]]]} {
+          dict set found [$inst getName] 1
+        }
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+
+  # Walk back from the outputs to the last registers
+  set seen {}
+  set queue [lmap port $outputs {[$block findBTerm $port] getNet}]
+  while {[llength $queue]} {
+    set net [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    if {[$master isSequential]} {
+      if {![string match ICG* [$master getName]] && [dict exists $clocked [string map {\\ {}} [$inst getName]]]} {
+        dict set found [$inst getName] 1
+      }
+      continue
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        lappend queue [$input getNet]
+      }
+    }
+  }
+  return [lsort [dict keys $found]]
+}
+
+# Arrivals of the port registers at both corners, their means and the worst
+# distance from the mean
+proc port_spread {names} {
+  set arrivals {}
+  set slow_total 0.0
+  set fast_total 0.0
+  foreach name $names {
+    lassign [corner_arrivals $name/CLK] slow fast
+    dict set arrivals $name [list $slow $fast]
+    set slow_total [expr {$slow_total + $slow}]
+    set fast_total [expr {$fast_total + $fast}]
+  }
+  set mean [list [expr {$slow_total / [llength $names]}] [expr {$fast_total / [llength $names]}]]
+  set low {0.0 0.0}
+  set high {0.0 0.0}
+  dict for {name arrival} $arrivals {
+    foreach corner {0 1} {
+      set offset [expr {[lindex $arrival $corner] - [lindex $mean $corner]}]
+      lset low $corner [expr {min([lindex $low $corner], $offset)}]
+      lset high $corner [expr {max([lindex $high $corner], $offset)}]
+    }
+  }
+  return [list $arrivals $mean $low $high]
+}
+
+proc report_port_spread {names} {
+  global registers
+  lassign [port_spread $names] arrivals mean low high
+  set all [register_means $registers]
+  foreach corner {slow fast} index {0 1} {
+    puts [format "port registers %s: %d at %.1f ps (all registers %.1f ps), %.1f to %+.1f ps of their mean" \
+      $corner [llength $names] [lindex $mean $index] [lindex $all $index] [lindex $low $index] [lindex $high $index]]
+  }
+}
+
+set registers {}
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+  if {[string match {*DF*} [get_property [$pin instance] ref_name]]} {
+    lappend registers [get_full_name $pin]
+  }
+}
+
+set port_inputs {}
+set port_outputs {}
+foreach port [get_ports {in_valid in_tile[*] in_coord[*] in_data[*] eg_ready pm_off_req}] {
+  lappend port_inputs [get_full_name $port]
+}
+foreach port [get_ports {in_ready eg_valid eg_tile[*] eg_addr[*] eg_data[*] tile_done tile_done_id[*] pm_off_ack pm_idle}] {
+  lappend port_outputs [get_full_name $port]
+}
+# Scan chains 13 and 14 shift on pclk and tck
+foreach port [get_ports {scan_in[*]}] {
+  if {[get_full_name $port] ni {scan_in[13] scan_in[14]}} {
+    lappend port_inputs [get_full_name $port]
+  }
+}
+foreach port [get_ports {scan_out[*]}] {
+  if {[get_full_name $port] ni {scan_out[13] scan_out[14]}} {
+    lappend port_outputs [get_full_name $port]
+  }
+}
+set port_names [port_registers $port_inputs $port_outputs]
+puts "[llength $port_names] registers on core clock ports"
+
+set_propagated_clock [all_clocks]
+set port_pad_master [[ord::get_db] findMaster $port_pad_buffer]
+set port_pads 0
+set port_moves 0
+for {set round 0} {1} {incr round} {
+  update_timing
+  lassign [port_spread $port_names] arrivals mean low high
+  puts [format "port level round %d: %.1f to %+.1f ps at SS, %.1f to %+.1f ps at FF" $round \
+    [lindex $low 0] [lindex $high 0] [lindex $low 1] [lindex $high 1]]
+  if {$round >= $port_level_rounds} {
+    break
+  }
+  if {max(-[lindex $low 0], [lindex $high 0], -[lindex $low 1], [lindex $high 1]) <= $port_tolerance} {
+    break
+  }
+
+  # Group the registers by their clock net
+  set groups {}
+  dict for {name arrival} $arrivals {
+    set net [[[$block findInst $name] findITerm CLK] getNet]
+    dict lappend groups [$net getName] $name
+  }
+  foreach net_name [lsort [dict keys $groups]] {
+    set net [$block findNet $net_name]
+    set early {}
+    set late {}
+    set offset 0.0
+    foreach name [dict get $groups $net_name] {
+      lassign [dict get $arrivals $name] slow fast
+      set slow [expr {$slow - [lindex $mean 0]}]
+      set fast [expr {$fast - [lindex $mean 1]}]
+      set offset [expr {$offset + $slow}]
+      if {$slow < -$port_dead_band && $fast < 0} {
+        lappend early [[$block findInst $name] findITerm CLK]
+      } elseif {$slow > $port_dead_band && $fast > 0} {
+        lappend late [[$block findInst $name] findITerm CLK]
+      }
+    }
+    set offset [expr {$offset / [llength [dict get $groups $net_name]]}]
+
+    # Delay the early registers of the net
+    if {[llength $early]} {
+      set sx 0
+      set sy 0
+      foreach iterm $early {
+        lassign [$iterm getAvgXY] ok x y
+        incr sx $x
+        incr sy $y
+      }
+      trunk_buffer $port_pad_master port_pad_$port_pads [expr {$sx / [llength $early]}] \
+        [expr {$sy / [llength $early]}] $net $early
+      incr port_pads
+    }
+
+    # Move the late registers ahead of the buffer that feeds them, or their
+    # gate when the gate's registers are late as a whole
+    if {![llength $late]} {
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      if {$offset <= $port_dead_band} {
+        continue
+      }
+      set late [list [$driver findITerm CLK]]
+      set driver [[[$driver findITerm CLK] getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set driver [$driver getInst]
+    }
+    if {![string match BUF* [[$driver getMaster] getName]] || [string match partition_* [$driver getName]]} {
+      continue
+    }
+    set upper [[input_of [[[$driver findITerm Y] getNet] getName]] getNet]
+    foreach iterm $late {
+      $iterm disconnect
+      $iterm connect $upper
+    }
+    incr port_moves
+  }
+}
+puts "port registers: $port_pads pad buffers, $port_moves groups moved up"
+
+# Feed the partition clock gates by a trunk of their own
+# The partition pins must lead the top's registers by the partition's
+# insertion at both corners. ASAP7 has one RC set, so wire delay is the same
+# at both corners while cell delay grows about 1.6 times from FF to SS, and a
+# trunk stage of 90 um is wire for 15 of its 54 ps at SS. On run 16's trunk,
+# which tapped each gate at its nearest buffer, the far partition had four
+# more stages than the near one and its pin stayed 35 ps later at FF after
+# the near one had been padded to match at SS. The trunk now runs from the
+# port to the middle of the gates' row, where it feeds the tree's driver and
+# two equal branches, one for each pair of gates. The registers and the
+# partition pins then share the wire up to the middle, and every pin has the
+# same wire and buffers behind it.
+set dbu [$block getDbUnitsPerMicron]
+set port_net [[$block findBTerm clk] getNet]
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2 + int(2.0 * $dbu)}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set trunk_master [[ord::get_db] findMaster $partition_trunk_buffer]
+set step [expr {int($partition_trunk_step * $dbu)}]
+
+# Lay buffers evenly from one place to another, upright first, the last one
+# at the end, and return the net of the last one
+proc lay_line {master prefix x0 y0 x1 y1 source_net step} {
+  set rise [expr {abs($y1 - $y0)}]
+  set length [expr {$rise + abs($x1 - $x0)}]
+  set stages [expr {max(1, int(ceil(double($length) / $step)))}]
+  set dy [expr {$y1 >= $y0 ? 1 : -1}]
+  set dx [expr {$x1 >= $x0 ? 1 : -1}]
+  set net $source_net
+  for {set k 1} {$k <= $stages} {incr k} {
+    set distance [expr {$length * $k / $stages}]
+    if {$distance <= $rise} {
+      set x $x0
+      set y [expr {$y0 + $dy * $distance}]
+    } else {
+      set x [expr {$x0 + $dx * ($distance - $rise)}]
+      set y $y1
+    }
+    set net [trunk_buffer $master ${prefix}_$k $x $y $net {}]
+  }
+  return $net
+}
+
 proc partition_pin {gate_name} {
   return [get_full_name [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $gate_name/GCLK]] \
     -filter "direction == input"] 0]]
+}
+
+proc gate_x {gate} {
+  return [lindex [[lindex $gate 0] getLocation] 0]
+}
+
+# Split the gates, sorted by place, into two halves and the middle of each
+proc halves {gates} {
+  set sorted [lsort -integer -command {apply {{a b} {expr {[gate_x $a] - [gate_x $b]}}}} $gates]
+  set half [expr {[llength $sorted] / 2}]
+  set result {}
+  foreach part [list [lrange $sorted 0 $half-1] [lrange $sorted $half end]] {
+    set xs [lmap gate $part {gate_x $gate}]
+    lappend result $part [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  }
+  return $result
+}
+
+# Feed gates from a net at a place by equal branches along the row
+proc feed_gates {gates source_net x row_y master step prefix} {
+  set block [ord::get_db_block]
+  if {[llength $gates] == 1} {
+    set inst [lindex $gates 0 0]
+    [$inst findITerm CLK] connect $source_net
+    puts [format "%s on %s, %.0f um from the branch" [$inst getName] [$source_net getName] \
+      [expr {abs([gate_x [lindex $gates 0]] - $x) / double([$block getDbUnitsPerMicron])}]]
+    return
+  }
+  set side 0
+  foreach {part middle} [halves $gates] {
+    if {[llength $part] == 1} {
+      feed_gates $part $source_net $x $row_y $master $step ${prefix}_$side
+    } else {
+      set net [lay_line $master ${prefix}_$side $x $row_y $middle $row_y $source_net $step]
+      feed_gates $part $net $middle $row_y $master $step ${prefix}_$side
+    }
+    incr side
+  }
 }
 
 # Size up the partition clock gates
@@ -193,105 +469,218 @@ foreach gate $gates {
   [lindex $gate 0] swapMaster $gate_master
 }
 
-# Split the clock at the port
+# Lay the trunk from the port to the middle of the gates' row
+set row_y [tcl::mathfunc::max {*}[lmap gate $gates {lindex [[lindex $gate 0] getLocation] 1}]]
+lassign [halves $gates] left left_x right right_x
+set middle_x [expr {($left_x + $right_x) / 2}]
 set tree_loads {}
 foreach iterm [$port_net getITerms] {
   lappend tree_loads $iterm
 }
-set tree_net [trunk_buffer $trunk_master partition_tree_driver $port_x $port_y $port_net $tree_loads]
-
-# Lay the trunk from the port to the farthest gate
-set step [expr {int($partition_trunk_step * $dbu)}]
-set row_y [tcl::mathfunc::max {*}[lmap gate $gates {lindex [[lindex $gate 0] getLocation] 1}]]
-set far_x [tcl::mathfunc::max {*}[lmap gate $gates {lindex [[lindex $gate 0] getLocation] 0}]]
-set drop [expr {$port_y - $row_y}]
-set length [expr {$drop + $far_x - $port_x}]
 set net [trunk_buffer $trunk_master partition_trunk_0 $port_x $port_y $port_net {}]
-set taps [list [list [$net getName] $port_x $port_y]]
-set count 1
-for {set distance $step} {$distance < $length + $step / 2} {incr distance $step} {
-  if {$distance <= $drop} {
-    set x $port_x
-    set y [expr {$port_y - $distance}]
-  } else {
-    set x [expr {$port_x + $distance - $drop}]
-    set y $row_y
-  }
-  set net [trunk_buffer $trunk_master partition_trunk_$count $x $y $net {}]
-  lappend taps [list [$net getName] $x $y]
-  incr count
-}
-puts "partition clock trunk: $count buffers"
+set middle_net [lay_line $trunk_master partition_trunk $port_x $port_y $middle_x $row_y $net $step]
 
-# Tap each gate at its nearest trunk buffer
-foreach gate $gates {
-  set inst [lindex $gate 0]
-  lassign [$inst getLocation] gate_x gate_y
-  set best ""
-  foreach tap $taps {
-    lassign $tap tap_net x y
-    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $tap_net
-      set best_distance $distance
-    }
+# Drive the tree from the middle and branch to the gates
+set tree_net [trunk_buffer $trunk_master partition_tree_driver $middle_x $row_y $middle_net $tree_loads]
+feed_gates $gates $middle_net $middle_x $row_y $trunk_master $step partition_branch
+set trunk_count 0
+foreach inst [$block getInsts] {
+  if {[string match partition_trunk_* [$inst getName]] || [string match partition_branch_* [$inst getName]]} {
+    incr trunk_count
   }
-  [$inst findITerm CLK] connect [$block findNet $best]
-  puts [format "%s taps %s, %.0f um away" [$inst getName] $best [expr {$best_distance / double($dbu)}]]
 }
+puts "partition clock trunk and branches: $trunk_count buffers"
+
+# Buffer the long nets ahead of the tree roots
+# The port net reached 434 ps of slew after routing in run 12, before the
+# trunk fed the tree from the middle of the strip.
+update_timing
+repair_clock_nets
+
 
 set_propagated_clock [all_clocks]
-set partition_insertion [view_insertion $::env(BANK_VIEW_SLOW)]
-proc latest_partition_pin {gates} {
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  return [tcl::mathfunc::max {*}[lmap gate $gates {arrival_at [partition_pin [[lindex $gate 0] getName]]}]]
+set slow_insertion [view_insertion $::env(BANK_VIEW_SLOW)]
+set fast_insertion [view_insertion $::env(BANK_VIEW_FAST)]
+
+# Lead of each partition pin over the mean at both corners, less its insertion
+proc lead_errors {gates mean} {
+  global slow_insertion fast_insertion
+  set errors {}
+  foreach gate $gates {
+    lassign [corner_arrivals [partition_pin [[lindex $gate 0] getName]]] slow fast
+    lappend errors [list [expr {[lindex $mean 0] - $slow - $slow_insertion}] \
+      [expr {[lindex $mean 1] - $fast - $fast_insertion}]]
+  }
+  return $errors
 }
 
 # Report the trunk's arrivals
-latest_partition_pin $gates
-foreach tap $taps {
-  set driver [[[$block findNet [lindex $tap 0]] getFirstOutput] getInst]
-  puts [format "%s: %.1f ps" [$driver getName] [arrival_at [$driver getName]/Y]]
+update_timing
+foreach inst [$block getInsts] {
+  if {[string match partition_trunk_* [$inst getName]] || [string match partition_branch_* [$inst getName]]} {
+    puts [format "%s: %.1f / %.1f ps" [$inst getName] {*}[corner_arrivals [$inst getName]/Y]]
+  }
 }
-puts [format "tree driver: %.1f ps" [arrival_at partition_tree_driver/Y]]
+puts [format "tree driver: %.1f / %.1f ps" {*}[corner_arrivals partition_tree_driver/Y]]
 
-# Delay the tree until the latest partition pin leads by the insertion
+# Measure each pad cell ahead of the tree's driver, at both corners
+# A pad is chosen by the ratio of its delay at SS to that at FF, which runs
+# from 1.5 in SLVT to 2.1 in RVT, so that the two corners can be met at once.
+set probe_register [lindex $registers 0]
+set before [corner_arrivals $probe_register]
+set pad_delays {}
+foreach cell $partition_pad_cells {
+  set driver_input [input_of [$tree_net getName]]
+  set source [$driver_input getNet]
+  set pad_net [trunk_buffer [[ord::get_db] findMaster $cell] partition_pad_probe $middle_x $row_y $source [list $driver_input]]
+  update_timing
+  lassign [corner_arrivals $probe_register] slow fast
+  dict set pad_delays $cell [list [expr {$slow - [lindex $before 0]}] [expr {$fast - [lindex $before 1]}]]
+  $driver_input disconnect
+  $driver_input connect $source
+  odb::dbInst_destroy [$block findInst partition_pad_probe]
+  odb::dbNet_destroy $pad_net
+  puts [format "pad %s: %.1f ps at SS, %.1f ps at FF" $cell {*}[dict get $pad_delays $cell]]
+}
+
+# Pick the pad whose delays come nearest to a need at both corners
+proc nearest_pad {need_slow need_fast} {
+  global pad_delays
+  set best ""
+  dict for {cell delay} $pad_delays {
+    lassign $delay slow fast
+    set miss [expr {max(abs($need_slow - $slow), abs($need_fast - $fast))}]
+    if {$best eq "" || $miss < $best_miss} {
+      set best $cell
+      set best_miss $miss
+    }
+  }
+  return $best
+}
+
+# Delay the tree until every partition pin leads by its insertion at both corners
 set pads 0
 while {1} {
-  set latest [latest_partition_pin $gates]
-  set mean [mean_register_arrival]
-  puts [format "tree delayed by %d pads: registers at %.1f ps, latest partition pin at %.1f ps, lead %.1f ps" \
-    $pads $mean $latest [expr {$mean - $latest}]]
-  if {$mean - $latest >= $partition_insertion - $partition_arrival_tolerance / 2 || $pads >= $partition_pad_limit} {
+  update_timing
+  set mean [register_means $registers]
+  set errors [lead_errors $gates $mean]
+  set need_slow [expr {max(0.0, -[tcl::mathfunc::min {*}[lmap error $errors {lindex $error 0}]])}]
+  set need_fast [expr {max(0.0, -[tcl::mathfunc::min {*}[lmap error $errors {lindex $error 1}]])}]
+  puts [format "tree delayed by %d pads: registers at %.1f / %.1f ps, leads short by up to %.1f / %.1f ps" \
+    $pads {*}$mean $need_slow $need_fast]
+  if {max($need_slow, $need_fast) <= $partition_arrival_tolerance / 4 || $pads >= $partition_pad_limit} {
     break
   }
+  set cell [nearest_pad $need_slow $need_fast]
   set driver_input [input_of [$tree_net getName]]
-  trunk_buffer $pad_master partition_tree_pad_$pads $port_x $port_y [$driver_input getNet] [list $driver_input]
+  trunk_buffer [[ord::get_db] findMaster $cell] partition_tree_pad_$pads $middle_x $row_y \
+    [$driver_input getNet] [list $driver_input]
   incr pads
 }
 
-# Pad the gates that lead by more than the insertion
-set index 0
-foreach gate $gates {
-  set inst [lindex $gate 0]
-  set name [$inst getName]
-  set clock_pin [$inst findITerm CLK]
-  lassign [$inst getLocation] gate_x gate_y
-  set pads 0
-  while {1} {
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-    set arrival [arrival_at [partition_pin $name]]
-    if {$mean - $arrival <= $partition_insertion + $partition_arrival_tolerance / 2 || $pads >= $partition_pad_limit} {
-      break
-    }
-    trunk_buffer $pad_master partition_pad_${index}_$pads $gate_x $gate_y [$clock_pin getNet] [list $clock_pin]
-    incr pads
+# Pad each gate until its pin leads by the insertion at both corners
+# Each pad goes right ahead of the gate. Every cell is tried at all the gates
+# that still lead by too much at once, since the pins do not load each other,
+# and each gate keeps the cell that leaves it the smaller miss over the two
+# corners.
+set active {}
+set errors [lead_errors $gates $mean]
+foreach gate $gates error $errors {
+  dict set pad_counts [[lindex $gate 0] getName] 0
+  dict set misses [[lindex $gate 0] getName] [expr {max(abs([lindex $error 0]), abs([lindex $error 1]))}]
+  if {max([lindex $error 0], [lindex $error 1]) > $partition_arrival_tolerance / 4} {
+    lappend active $gate
   }
-  puts [format "%s: %d pad buffers, partition pin at %.1f ps, %.1f ps ahead of the registers" \
-    $name $pads $arrival [expr {$mean - $arrival}]]
-  incr index
+}
+for {set round 0} {[llength $active] && $round < $partition_pad_limit} {incr round} {
+  set best {}
+  dict for {cell delay} $pad_delays {
+    set trials {}
+    foreach gate $active {
+      set inst [lindex $gate 0]
+      set clock_pin [$inst findITerm CLK]
+      set source [$clock_pin getNet]
+      lassign [$inst getLocation] gate_x gate_y
+      set pad_net [trunk_buffer [[ord::get_db] findMaster $cell] partition_pad_trial_[llength $trials] \
+        $gate_x $gate_y $source [list $clock_pin]]
+      lappend trials [list $clock_pin $source $pad_net]
+    }
+    update_timing
+    foreach gate $active error [lead_errors $active $mean] trial $trials {
+      set name [[lindex $gate 0] getName]
+      set miss [expr {max(abs([lindex $error 0]), abs([lindex $error 1]))}]
+      if {![dict exists $best $name] || $miss < [lindex [dict get $best $name] 1]} {
+        dict set best $name [list $cell $miss $error]
+      }
+      lassign $trial clock_pin source pad_net
+      set pad [[$pad_net getFirstOutput] getInst]
+      $clock_pin disconnect
+      $clock_pin connect $source
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $pad_net
+    }
+  }
+  set still {}
+  set index 0
+  foreach gate $gates {
+    set inst [lindex $gate 0]
+    set name [$inst getName]
+    if {$gate in $active} {
+      lassign [dict get $best $name] cell miss error
+      if {$miss < [dict get $misses $name]} {
+        set clock_pin [$inst findITerm CLK]
+        lassign [$inst getLocation] gate_x gate_y
+        trunk_buffer [[ord::get_db] findMaster $cell] partition_pad_${index}_[dict get $pad_counts $name] \
+          $gate_x $gate_y [$clock_pin getNet] [list $clock_pin]
+        dict incr pad_counts $name
+        dict set misses $name $miss
+        puts [format "%s: pad %d is %s, lead off by %.1f / %.1f ps" $name [dict get $pad_counts $name] $cell {*}$error]
+        if {max([lindex $error 0], [lindex $error 1]) > $partition_arrival_tolerance / 4} {
+          lappend still $gate
+        }
+      }
+    }
+    incr index
+  }
+  set active $still
+}
+update_timing
+foreach gate $gates error [lead_errors $gates $mean] {
+  set name [[lindex $gate 0] getName]
+  puts [format "%s: %d pad buffers, lead off its insertion by %.1f ps at SS and %.1f ps at FF" \
+    $name [dict get $pad_counts $name] {*}$error]
+}
+
+# Trim the tree's delay to the pins that came out late
+# The first pad at a gate takes 50 to 100 ps at SS, so a gate can end up
+# late, and the four come out late by about the same amount. A pad ahead of
+# the tree's driver then takes it up, when one of the pads leaves a smaller miss.
+for {set trim 0} {1} {incr trim} {
+  update_timing
+  set mean [register_means $registers]
+  set errors [lead_errors $gates $mean]
+  set best ""
+  set best_miss [tcl::mathfunc::max {*}[lmap error $errors {expr {max(abs([lindex $error 0]), abs([lindex $error 1]))}}]]
+  dict for {cell delay} $pad_delays {
+    set miss 0.0
+    foreach error $errors {
+      set miss [expr {max($miss, abs([lindex $error 0] + [lindex $delay 0]), abs([lindex $error 1] + [lindex $delay 1]))}]
+    }
+    if {$miss < $best_miss} {
+      set best $cell
+      set best_miss $miss
+    }
+  }
+  if {$best eq "" || $trim >= 2} {
+    break
+  }
+  set driver_input [input_of [$tree_net getName]]
+  trunk_buffer [[ord::get_db] findMaster $best] partition_tree_trim_$trim $middle_x $row_y \
+    [$driver_input getNet] [list $driver_input]
+  puts [format "tree trimmed by %s, for a miss of %.1f ps" $best $best_miss]
+}
+foreach gate $gates error $errors {
+  puts [format "%s: lead off its insertion by %.1f ps at SS and %.1f ps at FF" [[lindex $gate 0] getName] {*}$error]
 }
 
 source $::env(PROJECT_ROOT)/flow/kitimat_rse/tree_constraints.tcl
@@ -304,31 +693,19 @@ estimate_parasitics -placement
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 
-# Report the partition pins after the tree is legal
+# Report the partition pins and the port registers after the tree is legal
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-set partition_insertion [view_insertion $::env(BANK_VIEW_SLOW)]
-set registers {}
-foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-  if {[string match {*DF*} [get_property [$pin instance] ref_name]]} {
-    lappend registers [get_full_name $pin]
-  }
-}
-foreach corner {slow fast} {
-  set total 0.0
-  foreach pin $registers {
-    set total [expr {$total + [corner_arrival_at $pin $corner]}]
-  }
-  set mean [expr {$total / [llength $registers]}]
+update_timing
+set mean [register_means $registers]
+foreach corner {slow fast} index {0 1} {
   foreach gate $gates {
     set bank_pin [partition_pin [[lindex $gate 0] getName]]
-    set lead [expr {$mean - [corner_arrival_at $bank_pin $corner]}]
-    puts [format "%s %s: %.1f ps ahead of the top registers (mean %.1f ps)" $corner $bank_pin $lead $mean]
+    set lead [expr {[lindex $mean $index] - [lindex [corner_arrivals $bank_pin] $index]}]
+    puts [format "%s %s: %.1f ps ahead of the top registers (mean %.1f ps)" $corner $bank_pin $lead [lindex $mean $index]]
   }
 }
-puts [format "partition insertion: %.1f ps slow, %.1f ps fast" $partition_insertion \
-  [view_insertion $::env(BANK_VIEW_FAST)]]
+puts [format "partition insertion: %.1f ps slow, %.1f ps fast" $slow_insertion $fast_insertion]
+report_port_spread $port_names
 
 # Count hold misses by where they start and end
 proc hold_kind {name} {
