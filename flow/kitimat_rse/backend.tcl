@@ -37,7 +37,11 @@ set port_tolerance 20.0
 # at SS and left the arrivals at -30 to +26 ps after six rounds.
 set port_dead_band 15.0
 set port_pad_buffer BUFx8_ASAP7_75t_L
-set port_level_rounds 8
+# Levelling is off: on the placement with cloned gates it held the port
+# registers within 20 ps of their mean at its own step, but after the trunk
+# and legalization the ungated ones read +85 ps and the gated ones -93 ps at
+# SS, so the rounds are left at 0 until that is understood.
+set port_level_rounds 0
 
 # Timing repair margins in ps
 set setup_margin 20
