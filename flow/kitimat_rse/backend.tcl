@@ -21,27 +21,6 @@ set partition_trunk_buffer BUFx24_ASAP7_75t_L
 set partition_trunk_step 90.0
 set partition_pad_buffer BUFx2_ASAP7_75t_L
 set partition_pad_limit 24
-# Pads for the tree's driver and the gates, from SLVT (least slowed at SS)
-# to RVT (most slowed)
-set partition_pad_cells {
-  BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R
-}
-
-# Port registers
-# Their arrivals are held within this distance of their mean, in ps, against
-# the 62.5 ps of sign-off, because routing moves them.
-set port_tolerance 20.0
-# A register group is moved only when it lies farther than this from the
-# mean, in ps. The pad must delay a group by less than twice as much, or the
-# groups swing from one side to the other: a BUFx4 with ten sinks took 40 ps
-# at SS and left the arrivals at -30 to +26 ps after six rounds.
-set port_dead_band 15.0
-set port_pad_buffer BUFx8_ASAP7_75t_L
-# Levelling is off: on the placement with cloned gates it held the port
-# registers within 20 ps of their mean at its own step, but after the trunk
-# and legalization the ungated ones read +85 ps and the gated ones -93 ps at
-# SS, so the rounds are left at 0 until that is understood.
-set port_level_rounds 0
 
 # Timing repair margins in ps
 set setup_margin 20

@@ -144,14 +144,10 @@ proc view_insertion {lib} {
   return $insertion
 }
 
-# Level the port registers
+# Find the port registers
 # Sign-off holds the registers on port paths within 62.5 ps of their mean
-# arrival at every corner, and read 83 ps on run 14. On the placement with
-# cloned gates, the tree left them at -44 to +52 ps of their mean at SS on
-# estimates, the gated ones late. The early registers of each clock net are
-# moved onto a pad buffer at their centre, and the late ones (or their gate,
-# when the gate's registers are late as a whole) onto the net ahead of their
-# buffer, until all lie within the tolerance.
+# arrival at every corner, and read 83 ps on run 14. They are found here and
+# their spread is reported after the tree.
 proc port_registers {inputs outputs} {
   set block [ord::get_db_block]
   set clocked {}
@@ -290,90 +286,6 @@ foreach port [get_ports {scan_out[*]}] {
 }
 set port_names [port_registers $port_inputs $port_outputs]
 puts "[llength $port_names] registers on core clock ports"
-
-set_propagated_clock [all_clocks]
-set port_pad_master [[ord::get_db] findMaster $port_pad_buffer]
-set port_pads 0
-set port_moves 0
-for {set round 0} {1} {incr round} {
-  update_timing
-  lassign [port_spread $port_names] arrivals mean low high
-  puts [format "port level round %d: %.1f to %+.1f ps at SS, %.1f to %+.1f ps at FF" $round \
-    [lindex $low 0] [lindex $high 0] [lindex $low 1] [lindex $high 1]]
-  if {$round >= $port_level_rounds} {
-    break
-  }
-  if {max(-[lindex $low 0], [lindex $high 0], -[lindex $low 1], [lindex $high 1]) <= $port_tolerance} {
-    break
-  }
-
-  # Group the registers by their clock net
-  set groups {}
-  dict for {name arrival} $arrivals {
-    set net [[[$block findInst $name] findITerm CLK] getNet]
-    dict lappend groups [$net getName] $name
-  }
-  foreach net_name [lsort [dict keys $groups]] {
-    set net [$block findNet $net_name]
-    set early {}
-    set late {}
-    set offset 0.0
-    foreach name [dict get $groups $net_name] {
-      lassign [dict get $arrivals $name] slow fast
-      set slow [expr {$slow - [lindex $mean 0]}]
-      set fast [expr {$fast - [lindex $mean 1]}]
-      set offset [expr {$offset + $slow}]
-      if {$slow < -$port_dead_band && $fast < 0} {
-        lappend early [[$block findInst $name] findITerm CLK]
-      } elseif {$slow > $port_dead_band && $fast > 0} {
-        lappend late [[$block findInst $name] findITerm CLK]
-      }
-    }
-    set offset [expr {$offset / [llength [dict get $groups $net_name]]}]
-
-    # Delay the early registers of the net
-    if {[llength $early]} {
-      set sx 0
-      set sy 0
-      foreach iterm $early {
-        lassign [$iterm getAvgXY] ok x y
-        incr sx $x
-        incr sy $y
-      }
-      trunk_buffer $port_pad_master port_pad_$port_pads [expr {$sx / [llength $early]}] \
-        [expr {$sy / [llength $early]}] $net $early
-      incr port_pads
-    }
-
-    # Move the late registers ahead of the buffer that feeds them, or their
-    # gate when the gate's registers are late as a whole
-    if {![llength $late]} {
-      continue
-    }
-    set driver [[$net getFirstOutput] getInst]
-    if {[string match ICG* [[$driver getMaster] getName]]} {
-      if {$offset <= $port_dead_band} {
-        continue
-      }
-      set late [list [$driver findITerm CLK]]
-      set driver [[[$driver findITerm CLK] getNet] getFirstOutput]
-      if {$driver eq "NULL"} {
-        continue
-      }
-      set driver [$driver getInst]
-    }
-    if {![string match BUF* [[$driver getMaster] getName]] || [string match partition_* [$driver getName]]} {
-      continue
-    }
-    set upper [[input_of [[[$driver findITerm Y] getNet] getName]] getNet]
-    foreach iterm $late {
-      $iterm disconnect
-      $iterm connect $upper
-    }
-    incr port_moves
-  }
-}
-puts "port registers: $port_pads pad buffers, $port_moves groups moved up"
 
 # Feed the partition clock gates by a trunk of their own
 # The partition pins must lead the top's registers by the partition's
@@ -526,6 +438,9 @@ puts [format "tree driver: %.1f / %.1f ps" {*}[corner_arrivals partition_tree_dr
 # Measure each pad cell ahead of the tree's driver, at both corners
 # A pad is chosen by the ratio of its delay at SS to that at FF, which runs
 # from 1.5 in SLVT to 2.1 in RVT, so that the two corners can be met at once.
+set partition_pad_cells {
+  BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R
+}
 set probe_register [lindex $registers 0]
 set before [corner_arrivals $probe_register]
 set pad_delays {}
