@@ -621,12 +621,8 @@ foreach corner {slow fast} index {0 1} {
 }
 puts [format "partition insertion: %.1f ps slow, %.1f ps fast" $slow_insertion $fast_insertion]
 
-# Report the port registers in the functional mode
-# With test mode released for hold repair, the test clocks reach some of
-# them, and their latest arrival read up to 114 ps off the mean.
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+# Report the port registers
 report_port_spread $port_names
-unset_case_analysis [get_ports {scan_en test_mode}]
 
 # Count hold misses by where they start and end
 proc hold_kind {name} {
