@@ -499,14 +499,37 @@ the step between the early views and the routed ones (15.3 ps). The top's tree i
 margin only bounds how far the partition may grow before the top must be balanced again. The partition's view
 session writes the mean beside each view, and the top reads it from there.
 
+The top's 449 clock gates behind the wrappers (the staging slots, the descriptor pool's entries, the tile counters, the
+schedulers' windows, egress and the APB registers) drive 9,680 of its 12,455 ``clk`` flops. The placer puts those flops
+by their data logic, one bit column at a time, so the 37 flops of one pool entry lie over about 140 x 65 um and the 22
+metadata flops of one staging slot over about 100 x 50 um. A tree built below each gate reaches them only through
+subtrees of its own, which crowd the densest bins and arrive apart from the ungated flops around them. The flow
+therefore clones each gate once its flops are placed. Their clock pins are split into clusters by halving the larger
+side until a cluster's pin and wire load fits the gate's drive, and one clone (an ``ICGx4``, named after its gate with
+a ``_clone`` suffix) stands beside each cluster and drives it directly. A cluster holds at most 12 fF, which keeps the
+gate's output near 52 ps at SS on placement estimates and the routed clock pins within the 60 ps that sign-off allows
+at TT. Every clone shares its gate's clock, enable and test-enable nets, so the function is unchanged and sign-off's
+equivalence, structure and crossing checks read the cloned netlist as before. The tree is then built on the three
+clock ports' nets only, so that the gates and clones are its sinks and no subtree grows beneath them. On run 16's
+placement the clones (1,756 of them) took the tree buffers below the staging and pool gates from 2,315 to none, the
+nets split after the tree from 208 (1,232 buffers) to 63 (195), and the densest 20 um bin from 48.7% to 40.3%, with
+no clock pin over 60 ps at TT on estimates (kitimat_rse routing 6).
+
 The top cannot reach a far partition's pin early enough through its own tree, because the clock enters at the north end of
-the west edge and the east partition lies more than 500 um away. Each partition clock gate (an ``ICGx4``, since it drives
-the pin across the crossbar band, where no buffer can stand) is therefore fed by a trunk of its own: one buffer at the
-``clk`` port drives the tree, and a second drives a ``BUFx24`` every 90 um down the west edge and east along the row of the
-four gates, where each gate taps the nearest trunk buffer. The top's tree is then delayed at its driver until the latest
-partition pin leads the top's flops by the partition's insertion, and the nearer gates are padded to match. The top's
-insertion is then the latency of the trunk and gate to the latest partition pin plus the partition's insertion. At the
-tree stage of run 11 that is 437.8 ps plus 254.7 ps, 692.5 ps. On the extracted final data of run 12 the top's flops see
+the west edge and the east partition lies more than 500 um away. Each partition clock gate (an ``ICGx8DC``, since it drives
+the pin across the crossbar band, where no buffer can stand) is therefore fed by a trunk of its own. A ``BUFx24`` every
+90 um carries the clock from the port down the west edge and east to the middle of the four gates' row. There one buffer
+drives the top's tree, and two equal branches of two ``BUFx24`` each feed a pair of gates, so that the top's flops and the
+four pins share the wire up to the middle and every pin has the same wire and buffers behind it. Each pin must lead the
+top's flops by the partition's insertion at both corners, 239 ps at SS and 160 ps at FF on the routed views. ASAP7 has one
+RC set, so a trunk stage's wire delay is the same at both corners while its cell delay grows about 1.6 times from FF to
+SS, and a 90 um stage is slower at SS by only 1.37 times. Run 16 tapped each gate at its nearest trunk buffer, so the far
+partition had four stages more than the near one, and once the near one had been padded to match at SS its pin was still
+35 ps late at FF. The tree's driver and each gate are therefore padded with cells chosen for their ratio of SS to FF delay
+(``BUFx2`` in SLVT, LVT and RVT and ``HB1xp67``, from 1.5 to 2.1), each pad taken for the smallest miss over both corners.
+The top's insertion is then the latency of the trunk, pads and gate to the partition pins plus the partition's insertion.
+At the tree stage of run 17 the four pins lead the top's flops (684.4 ps at SS, 445.6 ps at FF) by 249.4 to 252.5 ps at SS
+and 151.3 to 154.7 ps at FF, against 240.2 and 160.7 ps (kitimat_rse routing 6). At the tree stage of run 11 that is 437.8 ps plus 254.7 ps, 692.5 ps. On the extracted final data of run 12 the top's flops see
 718.3 ps at SS and 447.6 ps at FF. There the east partition's pin leads them by 303.6 ps, 64 ps more than the routed
 insertion, which is the offset that the clock report bounds at 30 ps.
 
