@@ -151,8 +151,43 @@ plusargs (``test=NAME``).
        of derate. ``u_bank0`` is -51.0 ps at SS, because the lead is set on placement estimates and not again after
        routing.
      - medium
-     - Open. The budget must give the insertion at both corners (239 ps at SS, 160 ps at FF), and the top's tree and gate
-       pads must put each partition's two offsets either side of zero, measured again on the extracted top. For
-       ``u_bank3`` of run 14 that is about -22 ps at SS and +22 ps at FF. The 15 ps margin only bounds the partition's
-       growth, since the tree stage balances to the routed view's 239.2 ps.
+     - Open. The trunk now runs to the middle of the gates' row with equal branches, and its pads are chosen for both
+       corners. Run 17's tree stage puts the four pins within 12 ps of the insertion at both corners on estimates, but
+       see S9. The row closes with the clock report of a routed top within 30 ps at SS and FF.
      - ``make clock-report`` at both corners; sign-off's ``clocks`` and ``slack`` checks on the routed top (hold at FF)
+   * - S8
+     - The tree stage of run 17 at 70e7a88 stopped in its port report: case analysis on ``scan_en`` and ``test_mode``
+       was set with no timing update, so ``isolation[0].u_copy/isolated`` had no slow-corner arrival. 3f694e8 dropped
+       the case analysis, and its report then counts the test clocks' arrivals too (port registers at -64.5 to +81.6 ps
+       of their mean at SS), which is not sign-off's functional mode.
+     - medium
+     - Open. Set the case analysis, update the timing, report, and update again after it is released. The spread of
+       run 17's log is not used as a figure.
+     - tree stage's port report on the next run
+   * - S9
+     - The tree stage compares the partition pins' lead, taken on arrivals with the late derate of 1.05, with the view's
+       insertion, which is nominal. Run 17's FF leads of 151.3 to 154.7 ps are 144.1 to 147.3 ps nominal against
+       160.7 ps, so the partitions' flops are 13 to 17 ps late at FF and top-to-partition hold loses that much (SS is
+       within 3 ps nominal). The pads cannot close it: the correction needs an SS to FF ratio of 5 to 8, the pads give
+       1.5 to 2.1, and the loop ends outside its own tolerance without an error.
+     - medium
+     - Open. Compare nominal arrivals, give the gates' path delay with a low SS to FF ratio (wire or a trunk stage),
+       and stop the stage when a lead misses its tolerance.
+     - tree-stage lead report; flat timing, hold at FF across the boundary; S7's clock report
+   * - S10
+     - Port registers against sign-off's bar of 62.5 ps from the mean of all ``clk`` registers: on run 17's tree
+       before the trunk (scratch), ``u_egress.beat[0].out_data[90]`` is at +66.8 ps at SS and three more are over. 40 of
+       the 53 nets that the tree stage split are clone outputs whose clusters the clone step estimated at 10.1 to
+       11.9 fF, because it takes 0.145 fF/um of wire and a 20 ps input slew where the stage's estimate uses 0.172 fF/um
+       and the clone clock pins see up to 73 ps. Each split adds a buffer level under the clone.
+     - medium
+     - Open. Derive the budget from the stage's wire RC and the clones' input slew (about 9 fF), or cut an over-limit
+       cluster into two clones, so that no buffer level stands under a gate.
+     - tree-stage split count and port report; sign-off's ``clocks`` on the routed top
+   * - S11
+     - The Test section said that chains ordered by clock group let neighbouring stages share a subtree. With the
+       groups now 2,227 clone nets of about 4.4 flops, 5,920 of 10,488 direct flop-to-flop hops on run 17's placement
+       change clock net. Run 17's tree has 940 scan-input hold misses before repair (worst -108.7 ps), all repaired.
+     - low
+     - The Test section is corrected.
+     - tree stage's hold summary, scan-input row

@@ -348,9 +348,11 @@ Test
 
 Every flop is scanned. Each partition has 8 chains inside it, and the top has 13 chains on ``clk``, one on ``pclk`` and
 one on ``tck``. The top's 12,455 flops on ``clk`` give chains of 958 or 959 flops (top clock tree 1, run 8). The project's own odb script swaps each plain flop for a scan flop after the floorplan and stitches the
-chains by location after global placement. Along each run of a chain the flops are taken clock group by clock group
-(a group is the flops behind one clock gate, or the ungated flops) in windows of 20 um, so that neighbouring stages share a
-subtree of the clock tree and do not see the skew between two subtrees as a hold miss. Chains hold at most 1,000 flops, are balanced within 10% inside each clock, never
+chains by location after global placement and after the clock gates are cloned (see Clock trees). Along each run of a
+chain the flops are taken clock group by clock group (a group is the flops behind one clock gate or clone, or the ungated
+flops) in windows of 20 um, so that a chain changes group as seldom as the windows allow. With clusters of about four
+flops a clone, more than half of the hops still change clock net (5,920 of 10,488 on run 17's placement), and their hold
+misses are left to repair (940 before repair on run 17's tree, none after). Chains hold at most 1,000 flops, are balanced within 10% inside each clock, never
 mix clocks and never end on a synchronizer's first stage. ASAP7's scan flop has only an inverted output, so the chains
 invert.
 
