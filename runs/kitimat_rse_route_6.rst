@@ -27,7 +27,7 @@ trials were stopped once their clock structure was known.
      - none
      - 2,381 buffers, 2,315 of them below the staging and pool gates
      - 208 nets, 1,232 buffers
-     - densest 20 um bin 48.7%, 5,792 hold endpoints, 1,671 hold buffers, -18.7 ps setup
+     - densest 20 um bin 48.7%, 5,792 hold endpoints, 6,098 hold cells, -18.7 ps setup
    * - ICGx2, 9.6 fF at TT
      - 2,229
      - the builder grew 3 buffers under every clone (4,092 buffers in all)
@@ -43,7 +43,7 @@ trials were stopped once their clock structure was known.
      - 665 buffers over the gates, 315 over the flops
      - 63 nets, 195 buffers (24 of them the register files')
      - densest bin 40.3%, no clock pin over 60 ps at TT (worst 53.5 ps, a partition pin), 5,099 hold endpoints,
-       3,421 hold buffers, -39.0 ps setup
+       5,757 hold cells, -39.0 ps setup
 
 The TT budget of the first trials ignored that the tree stage splits any register clock net over 55 ps at SS on
 estimates, its stand-in for 60 ps at TT on routed wires. ``ICGx4`` rises in 48 ps into 11.52 fF at SS, so trial C held
@@ -61,7 +61,8 @@ The clock arrivals of trial C's flops on estimates (a scratch probe, after repai
 between 759.5 and 795.7 ps at SS (5th to 95th percentile) and the 2,355 ungated ones between 748.7 and 805.3 ps, where
 run 16's flops spread from 692.7 to 858.3 ps.
 
-Trial C still needed twice run 16's hold buffers. Its misses before repair, by start and end (scratch copy of the tree
+Trial C's repair reported 3,421 hold buffers against run 16's 1,671 (both lines count only the last pass of the repair,
+see below: the databases hold 5,757 and 6,098). Its misses before repair, by start and end (scratch copy of the tree
 stage stopped ahead of repair)::
 
    port to register                  621, worst -116.9 ps
@@ -118,6 +119,28 @@ and at 70e7a88, which stopped in the new port report). From ``logs/3_2_scan_stit
    [INFO RSZ-0046] Found 4664 endpoints with hold violations.
    [INFO RSZ-0032] Inserted 119 hold buffers.
    hold misses, register to register D: 19, worst -17.6 ps
+
+The repair's last line counts only its last pass. A count of the cells named ``hold*`` in each database (a scratch
+probe) gives the real figures, and the earlier records, which took them from that line, understate them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - RSZ-0032 line
+     - cells named ``hold*`` (``HB4xp67`` among them)
+   * - run 16, tree stage
+     - 1,671
+     - 6,098 (6,095)
+   * - run 16, global route
+     - 2,283
+     - 8,351 (6,093)
+   * - trial C, tree stage
+     - 3,421
+     - 5,757 (5,753)
+   * - run 17, tree stage
+     - 119
+     - 7,239 (7,215)
    worst slack max -0.09
    worst slack min -17.65
 
@@ -139,9 +162,9 @@ and at 70e7a88, which stopped in the new port report). From ``logs/3_2_scan_stit
    * - clock pins over 60 ps at TT (scratch probe)
      - 4 (partition pins, up to 70.2 ps)
      - 1 (``u_bank1/clk``, 65.3 ps)
-   * - hold endpoints before repair, hold buffers
-     - 5,792 and 1,671
-     - 4,664 and 119
+   * - hold endpoints before repair, hold cells in the database
+     - 5,792 and 6,098
+     - 4,664 and 7,239
    * - setup and hold after repair
      - -18.65 and +7.31 ps
      - -0.09 and -17.65 ps (19 endpoints left, where hold buffers would break setup)
@@ -151,6 +174,13 @@ and at 70e7a88, which stopped in the new port report). From ``logs/3_2_scan_stit
    * - stage time
      - 1,195 s
      - 847 s
+
+Run 17 holds 19% more hold cells than run 16. Its misses before repair are led by scan inputs (940, worst -108.7 ps),
+the register files' write data (711, worst -147.8 ps) and the input ports (614, worst -189.0 ps). A scratch report on
+trial C's tree before repair shows the ports' share: ``in_data[*]`` starts 512 of its 621 port misses, timed against a
+minimum input delay of 0 from the flops' mean arrival, so the 5% derates over about 650 ps of insertion on the capturing
+flop's side and the 10 ps of uncertainty must be made up by the input path. These classes, not the gated trees, now set
+the hold cells.
 
 The trunk's tree driver now sits at the middle of the strip, so the top's flops arrive later than in run 16 (684.4 ps at
 SS against about 679 ps), which adds about 0.5 ps of derate per 10 ps. The port registers still spread 146 ps at SS,

@@ -215,6 +215,9 @@ Other records
    * - `kitimat_rse routing 5 <kitimat_rse_route_5.rst>`_
      - run 16 from an empty build folder: the density screens and the relief, tree trials, the gated trees that crowd
        the patches, global route, and the power-grid and clock-gate changes for the next run
+   * - `kitimat_rse routing 6 <kitimat_rse_route_6.rst>`_
+     - run 17: clock gate clones (trials on run 16's placement), chains stitched after cloning, the partition trunk
+       balanced at both corners, its tree stage, global route and detailed routing
    * - `rse_bank routing 3 <rse_bank_route_3.rst>`_
      - route 12 of the partition from an empty build folder and its whole sign-off
    * - `own checks on final data 1 <own_checks_final_1.rst>`_
