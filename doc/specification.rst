@@ -395,7 +395,7 @@ All four partitions sit against the strip, because a far partition cannot take e
 
 The die width is the partitions and five channels rounded up to the bump pitch, and the height follows from the aspect
 ratio, so the strip takes the height that the top's logic needs. The first cut of 355 x 253 um assumed 16,000 cells of the
-top's own. Synthesis gives 48,225, so the strip grew from 58 to 142 um.
+top's own. Synthesis of the frozen RTL gives 50,811, so the strip grew from 58 to 142 um.
 
 The north edge carries ``in_*`` and ``eg_*`` in the router's byte-lane order, west to east lane 0 to 63, each lane's ingress
 byte next to its egress byte. The header and handshake pins sit in a 30 um window at the centre of the north edge, above the
@@ -574,8 +574,125 @@ hold miss on a path across the boundary in any mode or corner (kitimat_rse routi
 Sizes
 -----
 
-LANES is 4. At 2 the partition would come nearer its estimate of 24,000 cells (22,815 at synthesis against 29,939 at 4),
-but a 128-bit beat would then take two cycles and the sustained rate would halve. The top's own logic is 48,225 cells at
-synthesis against an estimate of 16,000. Its 12,197 flops alone exceed that estimate: staging metadata and list pointers
-(3,830), the pool's CAM and entry fields (2,624), egress (1,830), ingress (738), tile counters (728), crossbar (706) and the
-four windows (1,132).
+The design was estimated at 112,000 cells, 24,000 in each of the four partitions and 16,000 of the top's own, with no
+split below that level. With LANES at 4 the design has 170,551 standard cells at synthesis and 212,388 on the latest
+physical data (the partitions of route 12 and the top at run 17's tree stage). The 28 memories are not counted. The
+counts below are taken from each level's netlist, by the unit that an instance name starts with. Gates that synthesis
+left unnamed (about three quarters of all cells) are counted with the unit of the nearest named cells that they feed,
+and buffers that the flow inserted are counted apart by their names (``scripts/unit_cells.py``). Physical-only cells (taps and fill) are left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - estimate
+     - synthesis
+     - latest physical data
+   * - ``rse_bank``, each
+     - 24,000
+     - 29,935
+     - 35,548 (route 12)
+   * - four partitions
+     - 96,000
+     - 119,740
+     - 142,192
+   * - top's own logic
+     - 16,000
+     - 50,811
+     - 70,196 (run 17's tree stage)
+   * - total
+     - 112,000
+     - 170,551
+     - 212,388
+
+The partition is 25% over its estimate at synthesis. The four adder lanes take nearly half of it, and the count table
+and the egress FIFO take most of the rest. Routing adds 5,614 cells that the flow inserts, which is 19% of the synthesis
+count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``rse_bank`` unit
+     - synthesis
+     - route 12
+     - reason
+   * - adder lanes (``u_pipe``)
+     - 14,202
+     - 14,202
+     - Four lanes of 3,534 to 3,561 cells, each one FP32 or two BF16 adds with round to nearest even.
+   * - count table (``u_pipe``)
+     - 2,178
+     - 2,178
+     - The 6-bit count of each of 256 lines is kept in flops (1,536), with one clock gate per line.
+   * - pipeline control and data paths (``u_pipe``)
+     - 5,627
+     - 5,630
+     - Port registers, forwarding of sums and counts, and selection between the memory and forwarded beats.
+   * - egress FIFO (``u_fifo``)
+     - 6,933
+     - 6,938
+     - Four 512-bit lines in 2,104 flops, and the line multiplexer and output register behind them.
+   * - memory wrappers, BIST, reset synchronizer
+     - 995
+     - 986
+     - Write data multiplexers and test logic of the four memories, and the BIST controller.
+   * - inserted by the flow
+     - none
+     - 5,614
+     - Hold buffers (1,669), clock tree buffers (1,465), repair buffers (1,265), port buffers (703) and the memory input
+       buffers (512).
+
+The top's own logic is 3.2 times its estimate at synthesis. Its 12,806 flops alone exceed that estimate: staging
+metadata and list pointers (3,816), the pool's CAM and entry fields (2,700), egress (1,830), the four schedulers with
+their windows (1,132), the address unit, APB, status, TAP, MBIST and power controller (1,152), ingress (738), tile
+counters (728), the crossbar (706) and the isolate copies (4). The flow has inserted 19,412 cells by run 17's tree
+stage. That database is not routed, so the routed top will be larger by the repair and hold buffers of routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top unit
+     - synthesis
+     - run 17's tree stage
+     - reason
+   * - control (``u_control``)
+     - 23,692
+     - 23,676
+     - The 64-entry descriptor pool with its tile-ID CAM in flops (about 12,100), the tile counters (about 5,300), the
+       address unit (about 3,500), and APB, status, TAP, MBIST and power control (about 2,800).
+   * - staging (``u_staging``)
+     - 9,175
+     - 9,156
+     - Metadata of 128 slots (3,712 flops and 256 clock gates), the bank queues, and the wrappers of eight register
+       files.
+   * - egress (``u_egress``)
+     - 7,359
+     - 7,356
+     - Four beat slices of about 1,530 cells and 384 flops each, which pick a partition's line and register it.
+   * - schedulers (``u_sched0`` to ``u_sched3``)
+     - 3,768
+     - 3,761
+     - Four 8-entry windows (928 flops) and the one-cycle pick of the oldest eligible entry.
+   * - crossbar (``u_crossbar``)
+     - 2,809
+     - 2,808
+     - Rotation of four 128-bit beats to the partitions, registered (706 flops).
+   * - ingress (``u_ingress``)
+     - 1,798
+     - 1,818
+     - Input registers for the 512-bit flit and its header (738 flops).
+   * - clamps, partition clock gates, isolate copies
+     - 2,210
+     - 2,209
+     - One clamp per partition output (about 547 per partition, 512 of them on ``line_data``), and one clock gate and
+       one isolate copy per partition.
+   * - inserted by the flow
+     - none
+     - 19,412
+     - Hold cells (7,239), repair buffers (7,810), clock gate clones (1,778), port buffers (1,383), and clock tree,
+       split and trunk buffers (1,202).
+
+LANES stays at 4. At 2 the partition would come nearer its estimate of 24,000 cells (22,815 at synthesis against 29,939
+at 4, memories included), but a 128-bit beat would then take two cycles and the sustained rate would halve, against the
+required one flit per cycle. Even then the design would have about 142,000 cells at synthesis, because the top's own
+logic, not the lanes, holds most of the excess over 112,000.
