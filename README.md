@@ -19,12 +19,15 @@ before it, [rse_bank routing 2](runs/rse_bank_route_2.rst)). The top is not rout
 (5b79a18), reaches GDS with 7,065 routing markers after its ECO. Its whole sign-off run, with drc run on its own, passed
 22 checks (among them crossings, gatesim with BIST and JTAG on the final netlist, equiv, power and sdc) and left routing,
 lvs, drc, ir, slack, clocks and electrical open, each under its row in `signoff/pending`
-([kitimat_rse routing 4](runs/kitimat_rse_route_4.rst)). Run 16 (d9b0891 and later) rebuilt the top from an empty build
-folder with its tree balanced on the routed partition's views and reached global route with no overflow. Its clock-pin
-slew misses at the typical corner fell to the four partition pins on placement estimates, but the gated trees of the
-staging slots and the descriptor pool still crowd their patches (196 leaf buffers in one 20 um bin) and set its hold
-repair ([kitimat_rse routing 5](runs/kitimat_rse_route_5.rst)). `make signoff` now runs the whole sign-off from a clean
-checkout; it has not yet been run whole.
+([kitimat_rse routing 4](runs/kitimat_rse_route_4.rst)). Run 16 (d9b0891 and later) rebuilt the top from an empty build folder and reached global route with no overflow, but the
+gated trees of the staging slots and the descriptor pool crowded their patches ([kitimat_rse routing 5](runs/kitimat_rse_route_5.rst)).
+Run 17 (3f694e8 and later) clones each clock gate beside its flops' clusters ahead of scan stitching, builds the tree on
+the clock ports' nets only, and feeds the partition pins by a trunk balanced at both corners. Its tree stage needs 1,180
+tree and split buffers against run 16's 3,613, and on estimates puts the partition pins within 3 ps of their insertion
+at SS and 13 to 17 ps late at FF (design review S9). Its hold cells (7,239, counted in the database) are now set by the input ports, the register
+files' write data and scan hops, not by the gated trees ([kitimat_rse routing 6](runs/kitimat_rse_route_6.rst)). Its
+detailed routing runs in two sessions with a checkpoint after iteration 2. `make signoff` runs the whole sign-off from a
+clean checkout; it has not yet been run whole.
 
 ## RTL freeze
 
@@ -45,9 +48,9 @@ a review finding or a failing test, named in its commit.
 | partition routing | no overflow before detailed routing, no DRC markers | 0 overflow after 3 iterations at a 0.35 derating; 0 markers after 5 detailed iterations; sign-off routing and drc pass (drc on a draw of 46 of 228 windows) | [rse_bank routing 2](runs/rse_bank_route_2.rst), route 11 (6ac0bae) |
 | top routing | no overflow before detailed routing, no DRC markers | run 12: 0 overflow at a 0.10 derating, 24,719 markers after the ECO; run 14: 0 overflow after 25 iterations at 0.40/0.30/0.25 on M2 to M4, 5,872 markers after two detailed iterations, 7,065 after the ECO's three (610 shorts in sign-off); run 16: 0 overflow after 26 iterations, densest 20 um bin 49.4% with 196 leaf buffers, detailed routing not finished | [kitimat_rse routing 3](runs/kitimat_rse_route_3.rst), [routing 4](runs/kitimat_rse_route_4.rst), run 14 (5b79a18) |
 | top sign-off | SIGNOFF PASS | run 14: 22 checks pass and the figures are recorded; routing, lvs (316 shorts), ir (2.29%), slack (-16.4 ps setup, -9.2 ps hold), clocks (1,154 pins over 60 ps at TT, port skew 83 ps), electrical (48 slew misses at SS) open; drc, run on its own, fails 11 rules (493 markers, 239 in the pool's patch) | [kitimat_rse routing 4](runs/kitimat_rse_route_4.rst), run 14 (5b79a18) |
-| hold after the tree, top | no misses | run 12: +9.3 ps with 11,760 hold buffers; run 14: +4.4 ps with 929 delay cells (setup -15.5 ps), -13.3 ps hold and -54.3 ps setup after repair on the global route | [kitimat_rse routing 3](runs/kitimat_rse_route_3.rst), run 14 (3bcaa9a) |
+| hold after the tree, top | no misses | run 17: -17.65 ps on 19 endpoints with 7,239 hold cells in the database (setup -0.09 ps); run 16: +7.31 ps with 6,098 (the repair's last-pass line had said 1,671, and the earlier runs' figures were taken from that line too) | [kitimat_rse routing 6](runs/kitimat_rse_route_6.rst), run 17 (3f694e8) |
 | partition clock insertion | 255 ps at SS (budget derived again in the specification; 200 ps planned) | 239 ps at SS, 160 ps at FF (mean at the flops, extracted); sign-off's clock arrival 259 ps at SS on route 12 | views of route 11 (`build/kitimat_rse/views/*.insertion`); [rse_bank routing 3](runs/rse_bank_route_3.rst) |
-| partition pins ahead of the top's flops | by the partition's insertion | 241.8 to 250.8 ps at SS, 128.2 to 162.9 ps at FF (run 16's tree, placement estimates, against 239.2 and 159.7 ps) | [kitimat_rse routing 5](runs/kitimat_rse_route_5.rst) |
+| partition pins ahead of the top's flops | by the partition's insertion | run 17's tree, placement estimates, nominal: 237.5 to 240.5 ps at SS against 240.2 ps, 144.1 to 147.3 ps at FF against 160.7 ps (run 16: 128.2 to 162.9 ps at FF, derated) | [kitimat_rse routing 6](runs/kitimat_rse_route_6.rst) |
 | partition utilization | 52% to 54% routed | 52.33% (route 12, sign-off) | [rse_bank routing 3](runs/rse_bank_route_3.rst) |
 | die aspect | about 1.4:1 | 485 x 335 um, 1.45:1 | [top placement 1](runs/kitimat_rse_place_1.rst) |
 | channels | at most 12 um | 8.7 um | [top placement 1](runs/kitimat_rse_place_1.rst) |
@@ -158,10 +161,9 @@ Icarus Verilog, Verilator 5, KLayout with its Python module (`$PYTHON_EXE`) and 
   run 14's GDS, 11 rules on 334 of 1,666 windows), ir (2.29% at the descriptor register files, against 2%), slack (-16.4 ps setup on 5 endpoints, -9.2 ps
   hold on 3), clocks (1,154 clock pins over 60 ps of slew at TT, port registers up to 83 ps from the mean at SS),
   electrical (48 slew misses at SS).
-- Clock slew at the typical corner: gated branches and register leaves that drive registers over 40 to 140 um. The
-  tree stage now splits those nets by 20 um squares and gives each register-file clock pin its own buffer (b7a376e),
-  which left 4 pins over on placement estimates against 420, but its global route needed 3,894 hold buffers against
-  1,489 (run 15, not routed yet).
+- Clock slew at the typical corner: on run 17's tree one clock pin is over 60 ps on placement estimates, the partition
+  pin `u_bank1/clk` at 65.3 ps behind its `ICGx8DC` gate (run 16: four partition pins, up to 70.2 ps with `ICGx4`). The
+  routed figure comes with sign-off's `clocks` check.
 - An ECO that inserts cells on a clean routed database is untried: the partition's first ECO (44 hold buffers) stopped on
   DRT-1231 with 782 unexplained M1 and M2 spacing markers. The stage now takes the wires off the nets of the cell that
   DRT-1231 names and tries again before it routes every net again; the top's ECO (61 cells) met no DRT-1231.
@@ -191,14 +193,18 @@ Icarus Verilog, Verilator 5, KLayout with its Python module (`$PYTHON_EXE`) and 
   can catch them ([function checks 3](runs/function_checks_3.rst)). Run 12's sign-off run names the same three in the top.
 - The bench's eight runs took 14.9 to 17.3 s of simulation with the machine loaded (load average 10 to 15), against 15 s.
   With `test=reset_apb` added the nine runs took 12.3 s (`signoff run --only bench`, at f455763).
-- Design review S7 is open: the partition clock pins are balanced at SS only, while the clock report bounds the offset at
-  both corners (run 16's tree: 2.6 to 11.6 ps off at SS, -31.5 to +3.2 ps at FF, on placement estimates).
-- The registers behind each staging-slot and descriptor-pool clock gate scatter over more than 25 um, so their gated
-  trees take 798 and 1,133 buffers and crowd two patches of the strip, which set the top's routing markers and much of
-  its hold repair ([kitimat_rse routing 5](runs/kitimat_rse_route_5.rst)). Placing each group beside its gate is the
-  next fix. A trial that gathered the groups cut the clock split from 1,232 to 73 buffers and the hold buffers at the
-  tree from 1,671 to 1,283, but the groups landed on each other (bins at up to 85%), and a global placement around them
-  diverged (GPL-0305).
+- Design review S7 to S10 are open. The partition pins lead by their insertion within 3 ps at SS but 13 to 17 ps short at
+  FF on run 17's tree (S7, S9): the stage compared derated arrivals with nominal views, and pads, whose delays scale 1.5
+  to 2.1 times from FF to SS, cannot make up a correction that needs 5 to 8. The port registers spread past the 62.5 ps
+  that sign-off allows (S10), partly because the clone budget sat below the tree stage's own wire estimate and 40
+  clone nets got a buffer level, and the port report of run 17's tree counts the test clocks too (S8). Fixes for the
+  next run are measured on a scratch tree: nominal leads leave the pins 5 to 8 ps early at SS and 10 to 13 ps late at FF,
+  and `ICGx5` clones at 11 fF cut the split to 13 nets (41 buffers); the port registers still spread -58.1 to +77.4 ps
+  at SS in the functional mode ([kitimat_rse routing 6](runs/kitimat_rse_route_6.rst)).
+- The top's hold cells: run 17's tree holds 7,239, most of them `HB4xp67`, and the densest 20 um bin (46.1% at the
+  north edge, x = 300 to 320 um) holds 128 of them on the input ports' paths. The input ports (minimum delay 0 from the
+  flops' mean arrival, against 5% derates over about 650 ps of insertion), the register files' write data and the scan
+  hops between clone groups set them.
 - The detailed router does not repeat its result marker for marker at a fixed thread count: route 12 of the partition
   left 11,522 markers after its first iteration against route 11's 12,014.
 - The APB capture registers' sampling during a core reset (above) is the one RTL change that a later report or test may
