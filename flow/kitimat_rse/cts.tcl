@@ -287,6 +287,12 @@ foreach port [get_ports {scan_out[*]}] {
 set port_names [port_registers $port_inputs $port_outputs]
 puts "[llength $port_names] registers on core clock ports"
 
+# Balance on nominal arrivals
+# The partition's views are written without derates, and compared with leads
+# under the constraints' late derate of 1.05, run 17's partition flops came 13
+# to 17 ps late at FF. The constraints are read again after the reports.
+unset_timing_derate
+
 # Feed the partition clock gates by a trunk of their own
 # The partition pins must lead the top's registers by the partition's
 # insertion at both corners. ASAP7 has one RC set, so wire delay is the same
@@ -402,6 +408,33 @@ foreach inst [$block getInsts] {
   }
 }
 puts "partition clock trunk and branches: $trunk_count buffers"
+
+# Move the tree's delay buffers beside the buffers that they feed
+# The builder placed them on the way from the clock port to the tree's root,
+# which the trunk now drives from the middle of the strip. Left there in run
+# 17, the delay buffer ahead of the register tree stood 120 um west of both its
+# driver and its load, and its detour took 116 ps at FF on global-route
+# estimates, which set hold misses of -118 ps against the gates' tree.
+proc first_load {inst} {
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set load [$iterm getInst]
+      if {[string match delaybuf_* [$load getName]]} {
+        return [first_load $load]
+      }
+      return $load
+    }
+  }
+  error "[$inst getName] drives nothing"
+}
+set moved 0
+foreach inst [$block getInsts] {
+  if {[string match delaybuf_* [$inst getName]]} {
+    $inst setLocation {*}[[first_load $inst] getLocation]
+    incr moved
+  }
+}
+puts "tree delay buffers moved to their loads: $moved"
 
 # Buffer the long nets ahead of the tree roots
 # The port net reached 434 ps of slew after routing in run 12, before the
@@ -598,8 +631,6 @@ foreach gate $gates error $errors {
   puts [format "%s: lead off its insertion by %.1f ps at SS and %.1f ps at FF" [[lindex $gate 0] getName] {*}$error]
 }
 
-source $::env(PROJECT_ROOT)/flow/kitimat_rse/tree_constraints.tcl
-
 # Legalize the clock buffers
 # Only the one-site padding of placement holds here. With the density relief
 # run again after the tree, a trial moved 10,802 cells by up to 22 um away from
@@ -621,8 +652,18 @@ foreach corner {slow fast} index {0 1} {
 }
 puts [format "partition insertion: %.1f ps slow, %.1f ps fast" $slow_insertion $fast_insertion]
 
-# Report the port registers
+# Report the port registers in the functional mode
+# The constraints as read at the start hold scan enable and test mode low.
 report_port_spread $port_names
+
+# Stop on a partition pin off its insertion
+foreach gate $gates error [lead_errors $gates $mean] {
+  if {max(abs([lindex $error 0]), abs([lindex $error 1])) > $partition_arrival_tolerance} {
+    error [format "%s leads %.1f ps off its insertion at SS and %.1f ps at FF" [[lindex $gate 0] getName] {*}$error]
+  }
+}
+
+source $::env(PROJECT_ROOT)/flow/kitimat_rse/tree_constraints.tcl
 
 # Count hold misses by where they start and end
 proc hold_kind {name} {

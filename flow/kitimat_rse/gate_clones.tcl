@@ -12,13 +12,15 @@
 # The cluster size follows the gate's drive. Sign-off limits the clock-pin
 # slew to 60 ps at TT on the routed wires. On placement estimates the tree
 # stage holds register clock nets to 55 ps at SS for that (it splits the nets
-# over it), so a cluster must stay there. ICGx4's GCLK rises in 48 ps into
-# 11.52 fF and 88 ps into 23.04 fF at SS (20 ps input slew), so 12 fF keeps
-# the gate near 52 ps and leaves a few ps for the wire. A flop's clock pin is
-# 0.48 fF and clock wire 0.145 fF/um, so a cluster is split until its pins and
-# its estimated wire stay within that budget. With ICGx2 and a TT budget, a
-# trial on run 16 gave 2,229 clones whose nets the tree stage then split with
-# 2,338 buffers.
+# over it with a buffer), so a cluster must stay well under it. The clones'
+# clock pins see up to 73 ps at TT, and with 80 to 160 ps there at SS
+# ICGx5's GCLK rises in 43 to 46 ps into 11.52 fF (75 to 77 ps into
+# 23.04 fF), so 11 fF keeps the gate near 45 ps and leaves the rest for the
+# wire's own slew. A flop's clock pin is 0.48 fF
+# and the stage's clock wire estimate 0.172 fF/um, so a cluster is split until
+# its pins and its estimated wire stay within that budget. Run 17's ICGx4 at
+# 12 fF with 0.145 fF/um left 40 clone nets over 55 ps, which the tree stage
+# split with a buffer level under the clone.
 
 proc cluster_load {sinks pin_cap wire_cap} {
   set xs {}

@@ -98,10 +98,10 @@ set relief_padding 3
 set clone_gate_pattern ICG*
 # The partition clock gates have a trunk of their own
 set clone_skip_pattern {partition*.u_clock_gate.u_icg}
-set clone_gate_master ICGx4_ASAP7_75t_R
-set clone_load_budget 12.0
+set clone_gate_master ICGx5_ASAP7_75t_R
+set clone_load_budget 11.0
 set clone_pin_cap 0.48
-set clone_wire_cap 0.145
+set clone_wire_cap 0.172
 
 # Scan
 set scan_flop_map {
