@@ -198,3 +198,30 @@ first that of b6eb210 (clones after stitching) and then run 17's at 3f694e8 (``b
 
 The scan flush of all 47 chains (``make gate-placed-netlists`` and ``make sim-scan`` on that database with the routed
 partition) passed: ``SCAN PASS: 47 chains shifted 1023 times``.
+
+Run 17's global route, stopped
+------------------------------
+
+``make top-grt`` at 518c3b6 (the stage now prints the time of each step). From ``logs/5_1_grt.log``::
+
+   step pin_access done at 237 s
+   [INFO GRT-0303] Global routing runtime = 00:10:18
+   Total overflow 0; M2 38.98%, M3 32.97%, M4 38.79%, M5 16.16%, M6 27.93%, M7 1.78%
+   step global_route done at 856 s
+   worst slack min -115.49      (u_ingress.write_data[161]/D, from in_data[161])
+   [INFO RSZ-0034] Found 773 slew violations.
+   [INFO RSZ-0038] Inserted 1171 buffers in 757 nets.
+   step repair_design done at 2139 s
+   step repair_setup done at 2352 s
+   [INFO RSZ-0046] Found 1780 endpoints with hold violations.
+      470 |       0 |     152 |            0 |    +0.2% | -118.133 | -41185.133 | u_crossbar.read_line[12]$_DFF_P_/D
+
+Routing itself took 10 minutes (run 16: 28) with no overflow and layer use within a point of run 16's, but the hold
+repair was still at -118.1 ps and -41.2 ns of TNS after 470 iterations (about 45 minutes), and the stage was stopped
+there. The worst path before repair shows the cause: the input port's reference flop, behind a clone on the gates'
+tree, is clocked at 384.2 ps at FF, and the capturing flop on the register tree at 641.9 ps, 116.3 ps of it in the tree
+builder's delay buffer ``delaybuf_0_9194``. The builder had placed that buffer at x = 121 um, y = 306 um, on the way from
+the clock port to the tree's root. The trunk then moved the tree's driver to the middle of the strip (x = 242 um), so
+the register tree's clock ran 120 um west to the delay buffer and back to its root at x = 242 um, y = 279 um, which
+placement estimates hid and global-route estimates did not. The tree stage now moves every delay buffer of the builder
+beside the buffer that it feeds once the trunk is laid (cfb25f3, run 18).
