@@ -225,3 +225,74 @@ the clock port to the tree's root. The trunk then moved the tree's driver to the
 the register tree's clock ran 120 um west to the delay buffer and back to its root at x = 242 um, y = 279 um, which
 placement estimates hid and global-route estimates did not. The tree stage now moves every delay buffer of the builder
 beside the buffer that it feeds once the trunk is laid (cfb25f3, run 18).
+
+Run 18 to the tree
+------------------
+
+Run 18 (cfb25f3) carries the review's fixes and the delay buffers' move: ``ICGx5`` clones at 11 fF with the stage's wire
+estimate of 0.172 fF/um (S10), leads balanced on nominal arrivals with the stage stopped on a pin more than 20 ps off its
+insertion (S9), the port report taken before the constraints release scan enable and test mode (S8), and the tree
+builder's delay buffers moved beside their loads once the trunk is laid. The settings change took it from the floorplan.
+From ``logs/3_2_scan_stitch.log`` and ``logs/4_cts.log``::
+
+   clone_clock_gates: 449 gates, 2236 clones
+   [INFO CTS-0018]     Created 785 clock buffers.      (gates and clones)
+   [INFO CTS-0018]     Created 313 clock buffers.      (flops)
+   split_clock_nets: 13 nets split by 41 buffers
+   tree delay buffers moved to their loads: 4
+   slow u_bank0/clk: 257.6 ps ahead of the top registers (mean 669.7 ps)   ... u_bank3 258.4 ps
+   fast u_bank0/clk: 149.5 ps ahead of the top registers (mean 427.1 ps)   ... u_bank3 150.1 ps
+   port registers slow: 1251 at 666.4 ps (all registers 669.7 ps), -32.0 to +30.1 ps of their mean
+   port registers fast: 1251 at 426.8 ps (all registers 427.1 ps), -19.7 to +24.2 ps of their mean
+   hold misses, port to register D: 598, worst -112.8 ps
+   hold misses, register to register SI: 857, worst -56.3 ps
+   hold misses, register to register wdata_in: 662, worst -58.5 ps
+   hold misses, register to register D: 39, worst -22.3 ps
+   [INFO RSZ-0046] Found 4356 endpoints with hold violations.
+   worst slack max 19.28
+   worst slack min 6.83
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage, placement estimates
+     - run 16
+     - run 17
+     - run 18
+   * - clones; tree buffers; split buffers
+     - none; 2,381; 1,232
+     - 1,778; 1,008; 172
+     - 2,236; 1,123; 41
+   * - partition leads against the insertion, nominal, SS / FF
+     - derated only: +2.6 to +11.6 / -31.5 to +3.2 ps
+     - -2.7 to +0.3 / -16.6 to -13.4 ps
+     - +15.3 to +18.2 / -13.8 to -10.6 ps
+   * - port registers about their mean, SS / FF
+     - -29.3 to +48.4 / -23.6 to +35.9 ps (helper's probe, run 16's tree)
+     - not measured in the functional mode (S8)
+     - -32.0 to +30.1 / -19.7 to +24.2 ps
+   * - hold endpoints before repair; hold cells in the database
+     - 5,792; 6,098
+     - 4,664; 7,239
+     - 4,356; 4,954
+   * - setup and hold after repair
+     - -18.65 and +7.31 ps
+     - -0.09 and -17.65 ps
+     - +19.28 and +6.83 ps
+   * - clock pins over 60 ps at TT (scratch probe)
+     - 4, up to 70.2 ps
+     - 1, 65.3 ps (``u_bank1/clk``)
+     - 1, 65.3 ps (``u_bank1/clk``)
+   * - densest 20 um bin
+     - 48.7%
+     - 46.1%
+     - 42.0% (x = 380 to 400 um, y = 260 to 280 um, 21 clock buffers)
+   * - stage time
+     - 1,195 s
+     - 847 s
+     - 827 s
+
+The delay buffers' move made the register tree faster by the detour, and the pads then left the four pins 15 to 18 ps
+early at SS and 11 to 14 ps late at FF on nominal arrivals, inside the stage's 20 ps stop but outside the design
+review's target for S9. The port registers are now within 32 ps of their mean at both corners on estimates, against the
+62.5 ps that sign-off allows.
