@@ -268,7 +268,7 @@ From ``logs/3_2_scan_stitch.log`` and ``logs/4_cts.log``::
      - -2.7 to +0.3 / -16.6 to -13.4 ps
      - +15.3 to +18.2 / -13.8 to -10.6 ps
    * - port registers about their mean, SS / FF
-     - -29.3 to +48.4 / -23.6 to +35.9 ps (helper's probe, run 16's tree)
+     - -29.3 to +48.4 / -23.6 to +35.9 ps (scratch probe on run 16's tree)
      - not measured in the functional mode (S8)
      - -32.0 to +30.1 / -19.7 to +24.2 ps
    * - hold endpoints before repair; hold cells in the database
