@@ -161,8 +161,9 @@ plusargs (``test=NAME``).
        the case analysis, and its report then counts the test clocks' arrivals too (port registers at -64.5 to +81.6 ps
        of their mean at SS), which is not sign-off's functional mode.
      - medium
-     - Open. Set the case analysis, update the timing, report, and update again after it is released. The spread of
-       run 17's log is not used as a figure.
+     - The report now runs before the constraints release scan enable and test mode (cfb25f3). On run 18's tree the port
+       registers lie -32.0 to +30.1 ps about their mean at SS and -19.7 to +24.2 ps at FF. The spread of run 17's log is
+       not used as a figure.
      - tree stage's port report on the next run
    * - S9
      - The tree stage compares the partition pins' lead, taken on arrivals with the late derate of 1.05, with the view's
@@ -171,8 +172,9 @@ plusargs (``test=NAME``).
        within 3 ps nominal). The pads cannot close it: the correction needs an SS to FF ratio of 5 to 8, the pads give
        1.5 to 2.1, and the loop ends outside its own tolerance without an error.
      - medium
-     - Open. Compare nominal arrivals, give the gates' path delay with a low SS to FF ratio (wire or a trunk stage),
-       and stop the stage when a lead misses its tolerance.
+     - Open. The leads are now compared on nominal arrivals and the stage stops on a lead more than 20 ps off
+       (cfb25f3). Run 18's tree leaves +15.3 to +18.2 ps at SS and -13.8 to -10.6 ps at FF, so a delay with a low SS to
+       FF ratio on the gates' path (wire or a trunk stage) is still needed.
      - tree-stage lead report; flat timing, hold at FF across the boundary; S7's clock report
    * - S10
      - Port registers against sign-off's bar of 62.5 ps from the mean of all ``clk`` registers: on run 17's tree
@@ -181,8 +183,9 @@ plusargs (``test=NAME``).
        11.9 fF, because it takes 0.145 fF/um of wire and a 20 ps input slew where the stage's estimate uses 0.172 fF/um
        and the clone clock pins see up to 73 ps. Each split adds a buffer level under the clone.
      - medium
-     - Open. Derive the budget from the stage's wire RC and the clones' input slew (about 9 fF), or cut an over-limit
-       cluster into two clones, so that no buffer level stands under a gate.
+     - Clones are now ``ICGx5`` at 11 fF with the stage's 0.172 fF/um (cfb25f3). Run 18's tree splits 13 nets with 41
+       buffers (run 17: 53 and 172), and its port registers lie within 32 ps of their mean on estimates. Open until
+       sign-off's ``clocks`` passes on a routed run.
      - tree-stage split count and port report; sign-off's ``clocks`` on the routed top
    * - S11
      - The Test section said that chains ordered by clock group let neighbouring stages share a subtree. With the

@@ -22,11 +22,14 @@ lvs, drc, ir, slack, clocks and electrical open, each under its row in `signoff/
 ([kitimat_rse routing 4](runs/kitimat_rse_route_4.rst)). Run 16 (d9b0891 and later) rebuilt the top from an empty build folder and reached global route with no overflow, but the
 gated trees of the staging slots and the descriptor pool crowded their patches ([kitimat_rse routing 5](runs/kitimat_rse_route_5.rst)).
 Run 17 (3f694e8 and later) clones each clock gate beside its flops' clusters ahead of scan stitching, builds the tree on
-the clock ports' nets only, and feeds the partition pins by a trunk balanced at both corners. Its tree stage needs 1,180
-tree and split buffers against run 16's 3,613, and on estimates puts the partition pins within 3 ps of their insertion
-at SS and 13 to 17 ps late at FF (design review S9). Its hold cells (7,239, counted in the database) are now set by the input ports, the register
-files' write data and scan hops, not by the gated trees ([kitimat_rse routing 6](runs/kitimat_rse_route_6.rst)). Its
-detailed routing runs in two sessions with a checkpoint after iteration 2. `make signoff` runs the whole sign-off from a
+the clock ports' nets only, and feeds the partition pins by a trunk balanced at both corners. Its global route was
+stopped in hold repair at -118 ps, which a delay buffer of the tree builder caused: left 120 um west of the moved tree
+driver, it delayed the register tree by 116 ps at FF. Run 18 (cfb25f3) moves those buffers and carries the design
+review's fixes. Its tree stage has +19.3 ps setup and +6.8 ps hold after repair, 4,954 hold cells against run 16's
+6,098, and the port registers within 32 ps of their mean at both corners on estimates, and its global route has no
+overflow ([kitimat_rse routing 6](runs/kitimat_rse_route_6.rst)). The partition pins still lead by 15 to 18 ps too
+much at SS and 11 to 14 ps too little at FF (design review S9). Detailed routing runs in two sessions with a checkpoint
+after iteration 2. `make signoff` runs the whole sign-off from a
 clean checkout; it has not yet been run whole.
 
 ## RTL freeze
@@ -48,9 +51,9 @@ a review finding or a failing test, named in its commit.
 | partition routing | no overflow before detailed routing, no DRC markers | 0 overflow after 3 iterations at a 0.35 derating; 0 markers after 5 detailed iterations; sign-off routing and drc pass (drc on a draw of 46 of 228 windows) | [rse_bank routing 2](runs/rse_bank_route_2.rst), route 11 (6ac0bae) |
 | top routing | no overflow before detailed routing, no DRC markers | run 12: 0 overflow at a 0.10 derating, 24,719 markers after the ECO; run 14: 0 overflow after 25 iterations at 0.40/0.30/0.25 on M2 to M4, 5,872 markers after two detailed iterations, 7,065 after the ECO's three (610 shorts in sign-off); run 16: 0 overflow after 26 iterations, densest 20 um bin 49.4% with 196 leaf buffers, detailed routing not finished | [kitimat_rse routing 3](runs/kitimat_rse_route_3.rst), [routing 4](runs/kitimat_rse_route_4.rst), run 14 (5b79a18) |
 | top sign-off | SIGNOFF PASS | run 14: 22 checks pass and the figures are recorded; routing, lvs (316 shorts), ir (2.29%), slack (-16.4 ps setup, -9.2 ps hold), clocks (1,154 pins over 60 ps at TT, port skew 83 ps), electrical (48 slew misses at SS) open; drc, run on its own, fails 11 rules (493 markers, 239 in the pool's patch) | [kitimat_rse routing 4](runs/kitimat_rse_route_4.rst), run 14 (5b79a18) |
-| hold after the tree, top | no misses | run 17: -17.65 ps on 19 endpoints with 7,239 hold cells in the database (setup -0.09 ps); run 16: +7.31 ps with 6,098 (the repair's last-pass line had said 1,671, and the earlier runs' figures were taken from that line too) | [kitimat_rse routing 6](runs/kitimat_rse_route_6.rst), run 17 (3f694e8) |
+| hold after the tree, top | no misses | run 18: +6.83 ps with 4,954 hold cells in the database, setup +19.28 ps; run 17: -17.65 ps with 7,239; run 16: +7.31 ps with 6,098 (the repair's last-pass line had said 1,671, and the earlier runs' figures were taken from that line too) | [kitimat_rse routing 6](runs/kitimat_rse_route_6.rst), run 18 (cfb25f3) |
 | partition clock insertion | 255 ps at SS (budget derived again in the specification; 200 ps planned) | 239 ps at SS, 160 ps at FF (mean at the flops, extracted); sign-off's clock arrival 259 ps at SS on route 12 | views of route 11 (`build/kitimat_rse/views/*.insertion`); [rse_bank routing 3](runs/rse_bank_route_3.rst) |
-| partition pins ahead of the top's flops | by the partition's insertion | run 17's tree, placement estimates, nominal: 237.5 to 240.5 ps at SS against 240.2 ps, 144.1 to 147.3 ps at FF against 160.7 ps (run 16: 128.2 to 162.9 ps at FF, derated) | [kitimat_rse routing 6](runs/kitimat_rse_route_6.rst) |
+| partition pins ahead of the top's flops | by the partition's insertion | run 18's tree, placement estimates, nominal: +15.3 to +18.2 ps off at SS, -13.8 to -10.6 ps at FF (run 17: -2.7 to +0.3 and -16.6 to -13.4 ps); within 30 ps, outside design review S9's aim | [kitimat_rse routing 6](runs/kitimat_rse_route_6.rst) |
 | partition utilization | 52% to 54% routed | 52.33% (route 12, sign-off) | [rse_bank routing 3](runs/rse_bank_route_3.rst) |
 | die aspect | about 1.4:1 | 485 x 335 um, 1.45:1 | [top placement 1](runs/kitimat_rse_place_1.rst) |
 | channels | at most 12 um | 8.7 um | [top placement 1](runs/kitimat_rse_place_1.rst) |
@@ -193,16 +196,14 @@ Icarus Verilog, Verilator 5, KLayout with its Python module (`$PYTHON_EXE`) and 
   can catch them ([function checks 3](runs/function_checks_3.rst)). Run 12's sign-off run names the same three in the top.
 - The bench's eight runs took 14.9 to 17.3 s of simulation with the machine loaded (load average 10 to 15), against 15 s.
   With `test=reset_apb` added the nine runs took 12.3 s (`signoff run --only bench`, at f455763).
-- Design review S7 to S10 are open. The partition pins lead by their insertion within 3 ps at SS but 13 to 17 ps short at
-  FF on run 17's tree (S7, S9): the stage compared derated arrivals with nominal views, and pads, whose delays scale 1.5
-  to 2.1 times from FF to SS, cannot make up a correction that needs 5 to 8. The port registers spread past the 62.5 ps
-  that sign-off allows (S10), partly because the clone budget sat below the tree stage's own wire estimate and 40
-  clone nets got a buffer level, and the port report of run 17's tree counts the test clocks too (S8). Fixes for the
-  next run are measured on a scratch tree: nominal leads leave the pins 5 to 8 ps early at SS and 10 to 13 ps late at FF,
-  and `ICGx5` clones at 11 fF cut the split to 13 nets (41 buffers); the port registers still spread -58.1 to +77.4 ps
-  at SS in the functional mode ([kitimat_rse routing 6](runs/kitimat_rse_route_6.rst)).
-- The top's hold cells: run 17's tree holds 7,239, most of them `HB4xp67`, and the densest 20 um bin (46.1% at the
-  north edge, x = 300 to 320 um) holds 128 of them on the input ports' paths. The input ports (minimum delay 0 from the
+- Design review S7 and S9 are open: on run 18's tree the partition pins lead by their insertion with +15 to +18 ps of
+  error at SS and -11 to -14 ps at FF (nominal, placement estimates). Pads, whose delays scale 1.5 to 2.1 times from FF to
+  SS, cannot make up a correction whose two corners differ in sign; a delay with a lower ratio on the gates' path (wire
+  or a trunk stage) is the fix still to try. S8 and S10 are fixed in run 18's tree (port registers within 32 ps of their
+  mean at both corners on estimates) and close with sign-off's `clocks` on a routed run
+  ([kitimat_rse routing 6](runs/kitimat_rse_route_6.rst)).
+- The top's hold cells: run 18's tree holds 4,954, nearly all `HB4xp67` (run 17: 7,239, where the densest 20 um bin, at
+  the north edge, held 128 of them on the input ports' paths). The input ports (minimum delay 0 from the
   flops' mean arrival, against 5% derates over about 650 ps of insertion), the register files' write data and the scan
   hops between clone groups set them.
 - The detailed router does not repeat its result marker for marker at a fixed thread count: route 12 of the partition
