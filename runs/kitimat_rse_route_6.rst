@@ -296,3 +296,60 @@ The delay buffers' move made the register tree faster by the detour, and the pad
 early at SS and 11 to 14 ps late at FF on nominal arrivals, inside the stage's 20 ps stop but outside the design
 review's target for S9. The port registers are now within 32 ps of their mean at both corners on estimates, against the
 62.5 ps that sign-off allows.
+
+Run 18's global route
+---------------------
+
+``make top-grt`` at cfb25f3, 12 threads. From ``logs/5_1_grt.log``::
+
+   step pin_access done at 249 s
+   [INFO GRT-0303] Global routing runtime = 00:11:52
+   Total overflow 0; M2 38.85%, M3 32.88%, M4 38.45%, M5 15.83%, M6 28.24%, M7 1.56%
+   step global_route done at 961 s
+   worst slack min -46.14
+   [INFO RSZ-0034] Found 752 slew violations.
+   [INFO RSZ-0038] Inserted 1167 buffers in 743 nets.
+   step repair_design done at 2189 s
+   step repair_setup done at 2243 s
+   [INFO RSZ-0046] Found 568 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 842 hold buffers.
+   step incremental_route done at 3117 s
+   step repair_antennas done at 3119 s
+   worst slack max -8.54
+   worst slack min 9.55
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route, routed-wire estimates
+     - run 16
+     - run 18
+   * - overflow, routing time
+     - 0 after 26 iterations, 28 min
+     - 0, 12 min
+   * - worst hold before repair; hold endpoints
+     - -98.9 ps; 1,290
+     - -46.1 ps; 568
+   * - hold cells in the database after the stage
+     - 8,351
+     - 5,796
+   * - setup and hold after repair
+     - -17.85 and -0.93 ps
+     - -8.54 ps (one endpoint) and +9.55 ps
+   * - slew misses left
+     - 37
+     - 61 (worst 499 ps at ``u_control.u_pool.g_entry[42].u_gate.u_icg_clone_4/ENA``)
+   * - densest 20 um bin
+     - 49.4% (196 leaf buffers)
+     - 42.8% (x = 380 to 400 um, y = 260 to 280 um, 21 clock buffers)
+   * - stage time
+     - 5,942 s
+     - 3,154 s
+
+The stage took half of run 16's time. Slew repair on the routed estimates is now its longest step (1,228 s for 752
+misses), and hold repair took about 15 minutes. The 61 slew misses left are mostly the enable nets of the pool entries'
+clones, which fan out to up to 18 clones over 140 um; the ECO repairs slew again on the extracted database, and the
+clone step may give such an enable a buffer of its own per cluster in a later run.
+
+Detailed routing of run 18 started at 10:25 (``make top-route``, 14 threads), first its checkpoint session (iterations
+0 to 2), then the session that routes to the end. This record does not yet have its result.
