@@ -49,7 +49,7 @@ a review finding or a failing test, named in its commit.
 | core clock, top | as above | WNS +15.4 ps, TNS 0, hold +11.4 ps (ideal clocks) | [top placement 2](runs/kitimat_rse_place_2.rst), run 4 (8ebed51) |
 | core clock, partition after the tree | 1.25 ns at SS and FF | WNS +60.2 ps, TNS 0, hold +4.1 ps extracted; sign-off slack passes (+45.9 / +4.1 ps) | [rse_bank routing 2](runs/rse_bank_route_2.rst), route 11 (6ac0bae) |
 | partition routing | no overflow before detailed routing, no DRC markers | 0 overflow after 3 iterations at a 0.35 derating; 0 markers after 5 detailed iterations; sign-off routing and drc pass (drc on a draw of 46 of 228 windows) | [rse_bank routing 2](runs/rse_bank_route_2.rst), route 11 (6ac0bae) |
-| top routing | no overflow before detailed routing, no DRC markers | run 12: 0 overflow at a 0.10 derating, 24,719 markers after the ECO; run 14: 0 overflow after 25 iterations at 0.40/0.30/0.25 on M2 to M4, 5,872 markers after two detailed iterations, 7,065 after the ECO's three (610 shorts in sign-off); run 16: 0 overflow after 26 iterations, densest 20 um bin 49.4% with 196 leaf buffers, detailed routing not finished | [kitimat_rse routing 3](runs/kitimat_rse_route_3.rst), [routing 4](runs/kitimat_rse_route_4.rst), run 14 (5b79a18) |
+| top routing | no overflow before detailed routing, no DRC markers | run 12: 0 overflow at a 0.10 derating, 24,719 markers after the ECO; run 14: 0 overflow after 25 iterations at 0.40/0.30/0.25 on M2 to M4, 5,872 markers after two detailed iterations, 7,065 after the ECO's three (610 shorts in sign-off); run 16: 0 overflow after 26 iterations, densest 20 um bin 49.4% with 196 leaf buffers; run 18: 0 overflow, densest bin 42.8% with 21 clock buffers, detailed routing started, not finished | [kitimat_rse routing 3](runs/kitimat_rse_route_3.rst), [routing 4](runs/kitimat_rse_route_4.rst), run 14 (5b79a18), [routing 6](runs/kitimat_rse_route_6.rst), run 18 (cfb25f3) |
 | top sign-off | SIGNOFF PASS | run 14: 22 checks pass and the figures are recorded; routing, lvs (316 shorts), ir (2.29%), slack (-16.4 ps setup, -9.2 ps hold), clocks (1,154 pins over 60 ps at TT, port skew 83 ps), electrical (48 slew misses at SS) open; drc, run on its own, fails 11 rules (493 markers, 239 in the pool's patch) | [kitimat_rse routing 4](runs/kitimat_rse_route_4.rst), run 14 (5b79a18) |
 | hold after the tree, top | no misses | run 18: +6.83 ps with 4,954 hold cells in the database, setup +19.28 ps; run 17: -17.65 ps with 7,239; run 16: +7.31 ps with 6,098 (the repair's last-pass line had said 1,671, and the earlier runs' figures were taken from that line too) | [kitimat_rse routing 6](runs/kitimat_rse_route_6.rst), run 18 (cfb25f3) |
 | partition clock insertion | 255 ps at SS (budget derived again in the specification; 200 ps planned) | 239 ps at SS, 160 ps at FF (mean at the flops, extracted); sign-off's clock arrival 259 ps at SS on route 12 | views of route 11 (`build/kitimat_rse/views/*.insertion`); [rse_bank routing 3](runs/rse_bank_route_3.rst) |
