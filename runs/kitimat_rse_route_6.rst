@@ -352,4 +352,6 @@ clones, which fan out to up to 18 clones over 140 um; the ECO repairs slew again
 clone step may give such an enable a buffer of its own per cluster in a later run.
 
 Detailed routing of run 18 started at 10:25 (``make top-route``, 14 threads), first its checkpoint session (iterations
-0 to 2), then the session that routes to the end. This record does not yet have its result.
+0 to 2), then the session that routes to the end. Its first iteration stood at 60% with 14,226 markers after about 20
+minutes (``logs/5_2_route_checkpoint.log``), where run 16's had 21,327 at the same point. This record does not yet have
+its result.
