@@ -45,12 +45,18 @@ proc repeater_watch_pin {pin_name} {
   return $pin_name
 }
 
-proc insert_clock_repeaters {master pad_master tolerance reroute} {
+proc insert_clock_repeaters {master pad_master tolerance reroute {extra {}}} {
   set block [ord::get_db_block]
-  # Failing sinks by clock net
+  # Failing sinks by clock net: the report's misses, and any further misses
+  # that the caller measured against a limit of its own (pin, limit, slew)
   set sinks {}
-  foreach violator [slew_violators] {
+  set seen {}
+  foreach violator [concat [slew_violators] $extra] {
     lassign $violator pin_name limit slew
+    if {[dict exists $seen $pin_name]} {
+      continue
+    }
+    dict set seen $pin_name 1
     set pin [get_pins -quiet $pin_name]
     if {$pin eq "" || [get_property $pin direction] ne "input"} {
       continue

@@ -15,14 +15,29 @@
 
 source $::env(PROJECT_ROOT)/flow/common/clock_repeaters.tcl
 
-# The top's first routing pass stops early (see its detailed routing
-# script) with markers left, so the ECO's routing runs three iterations
-# (-droute_end_iter counts from 0 and includes the last): on a routed database
-# the first of them revisits every region and keeps the wires (run 12's took
-# 56 minutes on 8 threads and left 24,719 markers from 23,642), and the two
-# after it rip up and reroute around the markers. One round of antenna repair.
-set eco_route_iterations 2
+# The ECO's routing runs until no marker is left, up to iteration 16. On a
+# database that is already routed the router's iterations 0 to 2 route only
+# the nets without wires (their rip-up-all passes become incremental ones),
+# so markers between a new wire and an old one are left to iterations 3 and
+# later, which rip up around the markers only; run 18's detailed routing,
+# resumed from its checkpoint, spent 50 minutes in iterations 0 to 2 with its
+# 2,213 markers unchanged, and then cleared them in iterations 3 and 4 and
+# the short passes after them (10 minutes).
+# Iteration 17 is a rip-up-all pass again, which on this top costs about as
+# much as the first iteration (26 minutes in run 18), so the ECO stops before
+# it and sign-off's routing check reads any marker left.
+set eco_route_iterations 16
 set eco_antenna_rounds 1
+
+# Clock pins over the typical corner's 60 ps of slew
+# The session loads the slow and fast corners only, so the pins are found at
+# the slow corner against a limit that separates them there: on run 18's
+# routed top (extracted), the three clock pins over 60 ps at the typical
+# corner (up to 81.4 ps, behind one leaf buffer 26 um away) read 90.0 to
+# 90.3 ps at the slow corner, and the next pin at the slow corner (69.3 ps)
+# reads under 60 ps at the typical one. They get repeaters as the slow
+# corner's misses do.
+set eco_clock_slew_limit 80.0
 
 # The partitions' clock pins, and the cells that the edits add
 set partition_clock_pins {u_bank*/clk}
@@ -103,10 +118,28 @@ proc eco_lead_line {label} {
     $label $mean $latest [expr {$mean - $latest}]]
 }
 
+# Clock pins whose slew at the slow corner is over the given limit, on the
+# parasitics loaded now, as (pin, limit, slew)
+proc eco_clock_pins_over {limit} {
+  set over {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $limit} {
+      lappend over [list [get_full_name $pin] $limit $slew]
+    }
+  }
+  return $over
+}
+
 proc eco_edits {} {
   set report [open $::env(STAGE_REPORTS)/5_3_eco_clock.rpt w]
   puts $report [format "routed partition's insertion: %.1f ps" [eco_view_insertion $::env(BANK_VIEW_SLOW)]]
   puts $report [eco_lead_line "before, extracted"]
+  set slow_clock_pins [eco_clock_pins_over $::eco_clock_slew_limit]
+  foreach over $slow_clock_pins {
+    puts $report [format "clock pin over %.1f ps at the slow corner, extracted: %s %.1f ps" \
+      [lindex $over 1] [lindex $over 0] [lindex $over 2]]
+  }
   estimate_parasitics -global_routing
   puts $report [eco_lead_line "before, global-route estimates"]
   # insert_buffer legalizes its cell in an incremental global route, and
@@ -114,7 +147,7 @@ proc eco_edits {} {
   eco_legalize_added
   global_route -start_incremental
   set added [insert_clock_repeaters $::clock_root_buffer $::partition_pad_buffer \
-    $::partition_arrival_tolerance eco_route_estimate]
+    $::partition_arrival_tolerance eco_route_estimate $slow_clock_pins]
   global_route -end_incremental
   puts $report "clock repeaters and their pads: $added"
   puts $report [eco_lead_line "after, global-route estimates"]
