@@ -1,0 +1,88 @@
+kitimat_rse routing 7
+=====================
+
+Run 18 (cfb25f3; the commits up to 5049ac1 change records only) routed to the end, its ECO, finishing stage and GDS,
+and the top's sign-off on it. Its tree and global route are in `kitimat_rse routing 6 <kitimat_rse_route_6.rst>`_.
+
+Detailed routing
+----------------
+
+The build folder of the earlier session came back, but its detailed routing had stopped with that session at 60% of
+iteration 0, before the checkpoint. ``make NUM_CORES=14 build/kitimat_rse/5_2_route.odb`` started the stage again from
+``5_1_grt.odb``; every input stamp of the earlier stages matched, so nothing before it ran again. The stage ran on 14
+threads (``TOP_ROUTE_THREADS``), with a peak of 24.6 GB.
+
+From ``logs/5_2_route_checkpoint.log`` and ``logs/5_2_route.log``::
+
+   checkpoint session (4,427 s)
+     iteration 0   23,798 markers   26 min 00 s
+     iteration 1    3,733 markers   30 min 43 s
+     iteration 2    2,341 markers   12 min 48 s    -> 5_2_route.checkpoint.odb
+   session to the end (3,827 s)
+     iteration 0    2,213 markers   19 min 42 s    (markers read again from the checkpoint)
+     iteration 1    2,213 markers   22 min 02 s
+     iteration 2    2,213 markers    7 min 54 s
+     iteration 3      120 markers    6 min 20 s
+     iteration 4       54 markers    0 min 47 s
+     passes after      43, 43, 0    3 min 00 s
+     [INFO ANT-0002] Found 0 net violations.
+     detailed routing: 0 markers left
+   1,792,309 um of wire, 998,585 vias
+
+It is the top's first detailed route with no marker (run 14: 5,872 after two iterations, run 12: 23,642).
+
+The second session spent 50 of its 64 minutes in iterations 0 to 2 without changing a marker. On a database that is
+already routed the router makes its first three passes, which are rip-up-all passes on an empty database, incremental
+ones that route only nets without wires; here there were none. Iterations 3 and 4 rip up only around the markers and
+cleared them in 10 minutes. The same holds for the ECO, which routes a routed database: its routing ended at iteration
+2 until this run, so its markers were only ever worked on by those incremental passes (run 14's ECO: 8,249 markers after
+iteration 0, 7,065 after iteration 2). The ECO now routes to iteration 16, the last before the next rip-up-all pass
+at 17.
+
+Extraction and the timing it showed
+-----------------------------------
+
+The routed database extracted (``flow/common/extract.tcl``, the ECO's first step) read setup -66.5 ps, hold -6.8 ps,
+145 slew misses and no capacitance miss (``reports/5_3_eco.rpt``), against -8.54 ps, +9.55 ps and 61 on the global
+route's estimates. The worst setup path runs from ``u_control.u_power.flush`` into
+``u_control.u_tile_counters.tile_done_id[14]`` (1,251 ps of data against a capture clock 87.5 ps earlier than the
+launch, 689.4 against 601.9 ps at SS). Its wires load an ``OR4x2`` with 33.7 fF (196 ps of slew) and a ``NAND2x2`` with
+31.3 fF (255 ps). The worst hold path is a scan hop between two egress beat registers (-6.8 ps at FF).
+
+A probe of the clock pins at the typical corner on the extraction (a scratch script, not committed) found 3 of 12,822
+clock pins over 60 ps, all behind one leaf buffer: ``u_control.u_address.s2_valid``,
+``u_staging.u_stage3.bist_fail`` and ``u_staging.u_stage4.bist_fail``, 81.1 to 81.4 ps, 26 um east of
+``clkbuf_leaf_101_clk_regs`` (a ``BUFx8``) whose near sinks see 35 ps. At the slow corner these three read 90.0 to
+90.3 ps and the next clock pin 69.3 ps (``u_bank1/clk``), which is under 60 ps at the typical corner.
+
+ECO, first try (502baf5)
+------------------------
+
+502baf5 gave the ECO two changes: a repeater for each clock pin over 80 ps at the slow corner (the limit that separates
+the three pins above there; the session loads no typical corner), and routing to iteration 16 in place of 2.
+``make NUM_CORES=14 build/kitimat_rse/5_3_eco.odb`` (3,691 s), then ``make build/kitimat_rse/6_final.gds``
+(``6_final.odb`` 219 s)::
+
+   before: setup -66.5 hold -6.8 slew 145 capacitance 0               (extracted)
+   clock_repeater_016181 (BUFx12f_ASAP7_75t_L) at 185.4 313.0 um drives 3 sinks of clknet_leaf_101_clk_regs
+   level edits: 1 cells
+   [INFO RSZ-0038] Inserted 26 buffers in 23 nets.
+   [INFO RSZ-0094] Found 1 endpoints with setup violations.            (one threshold-voltage swap)
+   [INFO RSZ-0046] Found 6 endpoints with hold violations.             (6 hold buffers)
+   64 nets touched
+   router iteration 0: 1,478 markers (22 min 43 s), 1: 48 (21 min 48 s), 2: 25 (1 min 13 s),
+     passes after: 3, 3, 0 (4 min 09 s); 0 antenna violations
+   finishing stage, extracted: worst slack max -67.63, worst slack min -7.65, tns max -301.90
+
+The routed top stays free of markers through the ECO. Its timing did not improve, because the repair judged the
+database on global-route estimates: the clock edits route their cells globally and estimate every net from the global
+routes, and the repair that follows in ``flow/common/eco.tcl`` kept those estimates. On them only one endpoint missed
+setup, where the extraction had 8 (a probe of the same repair on the extraction, without the edits: 4 threshold-voltage
+swaps to +2.9 ps, 66 buffers on 80 slew nets, and 388 hold buffers to +10.0 ps at the 10 ps hold margin).
+
+.. image:: ../doc/images/kitimat_rse_routed_run18.png
+   :width: 100%
+
+Run 18's top after the first ECO's finishing stage, drawn by ``scripts/layout_picture.py`` from ``6_final.def`` with
+cell outlines, M1 and M7 to M9 hidden (``PICTURE_HIDE``): the strip north of the four partitions routed on M2 to M6,
+the partitions' abstracts below it.
