@@ -151,6 +151,39 @@ proc eco_edits {} {
   global_route -end_incremental
   puts $report "clock repeaters and their pads: $added"
   puts $report [eco_lead_line "after, global-route estimates"]
+  # Give the repair after the edits the extracted parasitics again
+  # The edits leave every net on global-route estimates, and the repair that
+  # follows would judge the routed top on them: on run 18 the estimates showed
+  # one setup miss where the extraction showed -66.5 ps, and the repair left
+  # the extracted miss in place. Every net takes the extraction back, and the
+  # nets on the added cells, which it does not hold or holds with other pins,
+  # take their global-route estimates again.
+  if {$added} {
+    read_spef -corner slow $::env(ECO_SPEF)
+    read_spef -corner fast $::env(ECO_SPEF)
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      foreach pattern $::eco_cell_patterns {
+        if {[string match $pattern [$inst getName]]} {
+          foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+              dict set nets [$net getName] $net
+            }
+          }
+        }
+      }
+    }
+    dict for {name net} $nets {
+      set sta_net [sta::find_net $name]
+      if {$sta_net eq "NULL"} {
+        error "eco edits: net $name of an added cell is not in the timing graph"
+      }
+      est::estimate_parasitic_net $sta_net
+    }
+    puts $report "extracted parasitics read again; [dict size $nets] nets on the added cells estimated"
+    puts $report [eco_lead_line "after, extracted with the added cells' nets estimated"]
+  }
   close $report
   return $added
 }
