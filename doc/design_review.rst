@@ -163,7 +163,9 @@ plusargs (``test=NAME``).
      - medium
      - The report now runs before the constraints release scan enable and test mode (cfb25f3). On run 18's tree the port
        registers lie -32.0 to +30.1 ps about their mean at SS and -19.7 to +24.2 ps at FF. The spread of run 17's log is
-       not used as a figure.
+       not used as a figure. On the routed run 18 sign-off's ``clocks`` finds them up to 83.4 ps from their mean at SS
+       and 70.1 ps at TT (35 of 1,251 over 62.5 ps, the egress beat[0] registers late), so the estimate does not hold
+       after routing (record "kitimat_rse routing 7").
      - tree stage's port report on the next run
    * - S9
      - The tree stage compares the partition pins' lead, taken on arrivals with the late derate of 1.05, with the view's
@@ -184,8 +186,8 @@ plusargs (``test=NAME``).
        and the clone clock pins see up to 73 ps. Each split adds a buffer level under the clone.
      - medium
      - Clones are now ``ICGx5`` at 11 fF with the stage's 0.172 fF/um (cfb25f3). Run 18's tree splits 13 nets with 41
-       buffers (run 17: 53 and 172), and its port registers lie within 32 ps of their mean on estimates. Open until
-       sign-off's ``clocks`` passes on a routed run.
+       buffers (run 17: 53 and 172), and its port registers lie within 32 ps of their mean on estimates. Open: sign-off's
+       ``clocks`` on the routed run 18 fails port skew at 83.4 ps (SS) and finds no clock pin over 60 ps at TT.
      - tree-stage split count and port report; sign-off's ``clocks`` on the routed top
    * - S11
      - The Test section said that chains ordered by clock group let neighbouring stages share a subtree. With the

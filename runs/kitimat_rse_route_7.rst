@@ -86,3 +86,43 @@ swaps to +2.9 ps, 66 buffers on 80 slew nets, and 388 hold buffers to +10.0 ps a
 Run 18's top after the first ECO's finishing stage, drawn by ``scripts/layout_picture.py`` from ``6_final.def`` with
 cell outlines, M1 and M7 to M9 hidden (``PICTURE_HIDE``): the strip north of the four partitions routed on M2 to M6,
 the partitions' abstracts below it.
+
+Sign-off of run 18 with the first ECO
+-------------------------------------
+
+``signoff run -j 4 signoff/kitimat_rse.toml --only project,gatesim,logic,layout,lvs,timing --out build/signoff_top_s11a``
+at 502baf5 (records committed after it change nothing that the run reads), with the function group run before it on its
+own (``--only function --out build/signoff_top_s11_function``: design, bench, coverage and mutants passed; gatesim
+failed there only because ``6_final.odb`` did not exist yet) and drc on its own (below)::
+
+   PASS  lock, size, placement, structure, grid, equiv, crossings, parasitics, corners, power, macros, gatesim (18 of 18),
+         rtl, constrained, exceptions, sdc                                                        (16 checks)
+   FAIL  routing     6 of 7 items passed      pending/*: nothing fails under the pending row kitimat_rse:routing
+   FAIL  lvs         7 of 8 items passed      pending/*: nothing fails under the pending row kitimat_rse:lvs
+   FAIL  ir          3 of 4 items passed      pending/*: nothing fails under the pending row kitimat_rse:ir
+   OPEN  slack       49 of 54 items passed    setup/func/SS -0.067629 ns, flush to tile_done_id[14]; 8 of 29,875 endpoints
+                                              (off: the same); hold/func/FF -0.007655 ns, egress beat[0] to beat[1] SI;
+                                              13 of 29,665 endpoints (shift and off: the same)
+   OPEN  clocks      29 of 33 items passed    port_skew/func/SS/clk 0.083413 ns (at most 0.0625), u_egress.beat[0].out_data[116]
+                                              at 0.7703 ns against a mean of 0.6869 ns, 35 of 1,251 port registers over;
+                                              port_skew/func/TT/clk 0.07011 ns, 34 over (off: the same)
+   OPEN  electrical  10 of 19 items passed    slew/SS 91 pins over, worst _46546_/C 0.4242 ns (at most 0.32); 19 at TT and FF
+   FAIL  levels      rse_bank: no run of its own has judged this GDS (the partition's own run was not part of this one)
+   ERROR goals       bench_flits_per_kcycle not measured in this run (the bench ran in the function run above)
+   FAIL  record      power_mw 97.871 (recorded 257.03), setup_slack_ns -0.067629 (recorded -0.016377), timed_endpoints
+                     90,247 (recorded 83,574): runs/signoff.csv still holds run 14's row
+
+Routing, lvs and ir pass on the top for the first time, and each fails only on its pending row, which must go: sign-off's
+routing check finds no marker, lvs traced the GDS's metal and vias to the cells' pins and matched the netlist (the
+kit has no LVS deck, so no device was extracted), and the static drop is
+10.1 mV (1.61%) on VDD_AO and 11.5 mV (1.83%) on VSS against 2% (``ir/VDD_AO.log``, ``ir/VSS.log``). The worst
+points are at the north-west descriptor register files, as in run 14 (2.29% and 2.09%):
+``u_control.u_pool.u_desc_count.u_macro`` on VDD_AO and ``u_desc_dest.u_macro`` on VSS.
+
+The clocks check no longer finds a clock pin over 60 ps at the typical corner (run 14: 1,154), so the repeater of the
+ECO and the clones hold at sign-off. The port registers still spread over 83.4 ps at SS against 62.5 ps: the egress
+beat[0] registers are the late ones (S8 in the design review measured -32.0 to +30.1 ps on estimates).
+
+Slack and electrical come from the first ECO's repair on global-route estimates (above). The power figure fell from
+run 14's 257.0 mW to 97.9 mW; the run's instance table gives 54.9 mW to the four partitions and 19.0 mW to the top's
+own cells (7.3 mW of it in 1,172 clock buffers), and the cause of the fall against run 14 has not been analysed.

@@ -188,6 +188,15 @@ counts from detailed routing.
      - 0 after 26 iterations
      - not finished
      - 485 x 335 um
+   * - `kitimat_rse routing 7, run 18, first ECO <kitimat_rse_route_7.rst>`_
+     - cfb25f3 (to detailed routing), 502baf5 (ECO)
+     - routed, ECO, GDS
+     - -67.6 (extracted)
+     - -301.9
+     - -7.7
+     - 0
+     - 0 after detailed routing and after the ECO
+     - 485 x 335 um
 
 Other records
 -------------
@@ -218,6 +227,9 @@ Other records
    * - `kitimat_rse routing 6 <kitimat_rse_route_6.rst>`_
      - run 17: clock gate clones (trials on run 16's placement), chains stitched after cloning, the partition trunk
        balanced at both corners, its tree stage, global route and detailed routing
+   * - `kitimat_rse routing 7 <kitimat_rse_route_7.rst>`_
+     - run 18 routed with no marker, the router's incremental passes on a routed database, the ECO on global-route
+       estimates and on the extraction, the typical-corner clock slew repeater, and the top's sign-off on run 18
    * - `rse_bank routing 3 <rse_bank_route_3.rst>`_
      - route 12 of the partition from an empty build folder and its whole sign-off
    * - `own checks on final data 1 <own_checks_final_1.rst>`_

@@ -15,22 +15,21 @@ and its port band, holding the egress line buffer and its read logic, along the 
 **The design is not signed off.** The partition is signed off. Route 12, built again from an empty build folder at
 80811f7, reaches GDS with no routing marker, +59.0 ps setup and +3.7 ps hold on extracted parasitics, and its whole
 sign-off run ends in SIGNOFF PASS with 29 checks ([rse_bank routing 3](runs/rse_bank_route_3.rst); route 11 at 6ac0bae
-before it, [rse_bank routing 2](runs/rse_bank_route_2.rst)). The top is not routed clean. Its last routed run, run 14
-(5b79a18), reaches GDS with 7,065 routing markers after its ECO. Its whole sign-off run, with drc run on its own, passed
-22 checks (among them crossings, gatesim with BIST and JTAG on the final netlist, equiv, power and sdc) and left routing,
-lvs, drc, ir, slack, clocks and electrical open, each under its row in `signoff/pending`
-([kitimat_rse routing 4](runs/kitimat_rse_route_4.rst)). Run 16 (d9b0891 and later) rebuilt the top from an empty build folder and reached global route with no overflow, but the
-gated trees of the staging slots and the descriptor pool crowded their patches ([kitimat_rse routing 5](runs/kitimat_rse_route_5.rst)).
-Run 17 (3f694e8 and later) clones each clock gate beside its flops' clusters ahead of scan stitching, builds the tree on
-the clock ports' nets only, and feeds the partition pins by a trunk balanced at both corners. Its global route was
-stopped in hold repair at -118 ps, which a delay buffer of the tree builder caused: left 120 um west of the moved tree
-driver, it delayed the register tree by 116 ps at FF. Run 18 (cfb25f3) moves those buffers and carries the design
-review's fixes. Its tree stage has +19.3 ps setup and +6.8 ps hold after repair, 4,954 hold cells against run 16's
-6,098, and the port registers within 32 ps of their mean at both corners on estimates, and its global route has no
-overflow ([kitimat_rse routing 6](runs/kitimat_rse_route_6.rst)). The partition pins still lead by 15 to 18 ps too
-much at SS and 11 to 14 ps too little at FF (design review S9). Detailed routing runs in two sessions with a checkpoint
-after iteration 2. `make signoff` runs the whole sign-off from a
-clean checkout; it has not yet been run whole.
+before it, [rse_bank routing 2](runs/rse_bank_route_2.rst)). The top is routed clean but not signed off. Run 18 (cfb25f3, with its ECO at 502baf5) is the top's
+first run with no routing marker: detailed routing in two sessions ended with none, and the ECO kept it so. Its
+sign-off run, with drc run on its own, passed routing, lvs and ir (1.61% drop on VDD_AO and 1.83% on VSS, against 2%)
+for the first time, found no clock pin over 60 ps at the typical corner, and passed 16 further checks; slack (-67.6 ps
+setup on 8 endpoints, -7.7 ps hold on 13), clocks (port registers up to 83.4 ps from their mean, against 62.5 ps) and
+electrical (91 slew misses at SS) stay open, each under its row in `signoff/pending`
+([kitimat_rse routing 7](runs/kitimat_rse_route_7.rst)). Its ECO had repaired on global-route estimates, which the
+clock edits left in place of the extraction; the ECO now reads the extraction again after its edits (27068b8), and the
+same repair on run 18's extraction reached +2.9 ps setup and +10.0 ps hold in a probe. Runs 12 and 14 before it ended
+with 24,719 and 7,065 markers ([kitimat_rse routing 4](runs/kitimat_rse_route_4.rst)); run 16 found the cause in the
+gated trees of the staging slots and the descriptor pool ([kitimat_rse routing 5](runs/kitimat_rse_route_5.rst)), and
+runs 17 and 18 clone each clock gate beside its flops' clusters and feed the partition pins by a trunk balanced at both
+corners ([kitimat_rse routing 6](runs/kitimat_rse_route_6.rst)). The partition pins still lead by 15 to 18 ps too much
+at SS and 11 to 14 ps too little at FF on the tree stage's estimates (design review S9). `make signoff` runs the whole
+sign-off from a clean checkout; it has not yet been run whole.
 
 ## RTL freeze
 
@@ -49,8 +48,8 @@ a review finding or a failing test, named in its commit.
 | core clock, top | as above | WNS +15.4 ps, TNS 0, hold +11.4 ps (ideal clocks) | [top placement 2](runs/kitimat_rse_place_2.rst), run 4 (8ebed51) |
 | core clock, partition after the tree | 1.25 ns at SS and FF | WNS +60.2 ps, TNS 0, hold +4.1 ps extracted; sign-off slack passes (+45.9 / +4.1 ps) | [rse_bank routing 2](runs/rse_bank_route_2.rst), route 11 (6ac0bae) |
 | partition routing | no overflow before detailed routing, no DRC markers | 0 overflow after 3 iterations at a 0.35 derating; 0 markers after 5 detailed iterations; sign-off routing and drc pass (drc on a draw of 46 of 228 windows) | [rse_bank routing 2](runs/rse_bank_route_2.rst), route 11 (6ac0bae) |
-| top routing | no overflow before detailed routing, no DRC markers | run 12: 0 overflow at a 0.10 derating, 24,719 markers after the ECO; run 14: 0 overflow after 25 iterations at 0.40/0.30/0.25 on M2 to M4, 5,872 markers after two detailed iterations, 7,065 after the ECO's three (610 shorts in sign-off); run 16: 0 overflow after 26 iterations, densest 20 um bin 49.4% with 196 leaf buffers; run 18: 0 overflow, densest bin 42.8% with 21 clock buffers, detailed routing started, not finished | [kitimat_rse routing 3](runs/kitimat_rse_route_3.rst), [routing 4](runs/kitimat_rse_route_4.rst), run 14 (5b79a18), [routing 6](runs/kitimat_rse_route_6.rst), run 18 (cfb25f3) |
-| top sign-off | SIGNOFF PASS | run 14: 22 checks pass and the figures are recorded; routing, lvs (316 shorts), ir (2.29%), slack (-16.4 ps setup, -9.2 ps hold), clocks (1,154 pins over 60 ps at TT, port skew 83 ps), electrical (48 slew misses at SS) open; drc, run on its own, fails 11 rules (493 markers, 239 in the pool's patch) | [kitimat_rse routing 4](runs/kitimat_rse_route_4.rst), run 14 (5b79a18) |
+| top routing | no overflow before detailed routing, no DRC markers | run 18: 0 overflow, 0 markers after detailed routing (23,798 after its first iteration) and after the ECO, sign-off routing passes; run 14: 7,065 markers after the ECO (610 shorts in sign-off); run 12: 24,719 | [kitimat_rse routing 7](runs/kitimat_rse_route_7.rst), run 18 (cfb25f3, ECO 502baf5); [routing 4](runs/kitimat_rse_route_4.rst), run 14 (5b79a18) |
+| top sign-off | SIGNOFF PASS | run 18 with its first ECO: routing, lvs and ir (1.61% and 1.83%) pass, with 16 further checks, and design, bench, coverage and mutants in a run of their own; slack (-67.6 ps setup, -7.7 ps hold), clocks (port skew 83.4 ps against 62.5 ps) and electrical (91 slew misses at SS) open; drc on its own (see the record); run 14: 22 checks, routing, lvs, drc, ir, slack, clocks, electrical open | [kitimat_rse routing 7](runs/kitimat_rse_route_7.rst), run 18 (502baf5); [routing 4](runs/kitimat_rse_route_4.rst), run 14 |
 | hold after the tree, top | no misses | run 18: +6.83 ps with 4,954 hold cells in the database, setup +19.28 ps; run 17: -17.65 ps with 7,239; run 16: +7.31 ps with 6,098 (the repair's last-pass line had said 1,671, and the earlier runs' figures were taken from that line too) | [kitimat_rse routing 6](runs/kitimat_rse_route_6.rst), run 18 (cfb25f3) |
 | partition clock insertion | 255 ps at SS (budget derived again in the specification; 200 ps planned) | 239 ps at SS, 160 ps at FF (mean at the flops, extracted); sign-off's clock arrival 259 ps at SS on route 12 | views of route 11 (`build/kitimat_rse/views/*.insertion`); [rse_bank routing 3](runs/rse_bank_route_3.rst) |
 | partition pins ahead of the top's flops | by the partition's insertion | run 18's tree, placement estimates, nominal: +15.3 to +18.2 ps off at SS, -13.8 to -10.6 ps at FF (run 17: -2.7 to +0.3 and -16.6 to -13.4 ps); within 30 ps, outside design review S9's aim | [kitimat_rse routing 6](runs/kitimat_rse_route_6.rst) |
@@ -155,21 +154,22 @@ Icarus Verilog, Verilator 5, KLayout with its Python module (`$PYTHON_EXE`) and 
 
 ## Open items
 
-- The top's detailed routing. Run 14's ECO left 7,065 markers in three patches north of the partitions: the descriptor
-  pool at x = 170 to 210 um, where one 20 um bin holds 984 markers, its cells fill 41% of it (77 of them clock buffers) and
-  many markers name the pool's gated entry clock nets, and two over the staging slots ([kitimat_rse routing 4](runs/kitimat_rse_route_4.rst),
-  with a map of the markers). On a routed database the ECO's first router iteration raised the markers from 5,872 to
-  8,249, and two more iterations cleared only 1,184. The patches need less logic and fewer clock buffers per bin.
-- The top's sign-off misses on run 14, each with a row in `signoff/pending`: routing and lvs (markers), drc (measured on
-  run 14's GDS, 11 rules on 334 of 1,666 windows), ir (2.29% at the descriptor register files, against 2%), slack (-16.4 ps setup on 5 endpoints, -9.2 ps
-  hold on 3), clocks (1,154 clock pins over 60 ps of slew at TT, port registers up to 83 ps from the mean at SS),
-  electrical (48 slew misses at SS).
-- Clock slew at the typical corner: on run 17's tree one clock pin is over 60 ps on placement estimates, the partition
-  pin `u_bank1/clk` at 65.3 ps behind its `ICGx8DC` gate (run 16: four partition pins, up to 70.2 ps with `ICGx4`). The
-  routed figure comes with sign-off's `clocks` check.
-- An ECO that inserts cells on a clean routed database is untried: the partition's first ECO (44 hold buffers) stopped on
-  DRT-1231 with 782 unexplained M1 and M2 spacing markers. The stage now takes the wires off the nets of the cell that
-  DRT-1231 names and tries again before it routes every net again; the top's ECO (61 cells) met no DRT-1231.
+- The top's sign-off misses on run 18 with its first ECO, each with a row in `signoff/pending`: slack (-67.6 ps setup on
+  8 endpoints, flush into the tile-done registers, whose clock arrives 87.5 ps before the launch; -7.7 ps hold on 13,
+  egress beat scan hops), clocks (the port registers spread to 83.4 ps from their mean at SS, 70.1 ps at TT, against
+  62.5 ps; the egress beat[0] registers late), electrical (91 slew misses at SS: single-load nets driven by AO22 cells
+  and the pool entries' scan-enable pins) and drc ([kitimat_rse routing 7](runs/kitimat_rse_route_7.rst)). The first
+  ECO repaired on global-route estimates; the ECO at 27068b8 reads the extraction again after its clock edits and has
+  not yet run whole. Its repair on the extraction still left 66 slew misses in a probe, which repair_design did not
+  mend.
+- Stage times: on 14 threads run 18's detailed routing took 4,427 s to its checkpoint and 3,827 s after it, of which
+  50 minutes went to the router's first three passes on the checkpoint, which on a routed database route only nets
+  without wires and changed nothing; the first ECO took 3,691 s, 45 minutes of it in two such passes over every region for its 64 touched nets. A whole
+  `make signoff` of the top does not fit in one session with the detailed routing split there.
+- The ECO on a clean routed database: run 18's first ECO (33 cells, 64 nets touched) routed back to no marker in 50
+  minutes; the partition's first ECO (44 hold buffers) had stopped on DRT-1231 with 782 unexplained M1 and M2 spacing
+  markers, and the stage takes the wires off the nets of the cell that DRT-1231 names and tries again before it routes
+  every net again. The ECO at 27068b8 adds about 450 cells (913 nets touched) and has not finished.
 - The partition's clock insertion is 239 ps at SS against the target of 200 ps, because its 277 clock gates add a level
   that the ungated flops are balanced to. The top makes up for it by delaying its own tree to about 690 ps. Flat timing
   showed the partitions' flops 64 to 101 ps ahead of the top's mean at SS on run 12
@@ -199,9 +199,10 @@ Icarus Verilog, Verilator 5, KLayout with its Python module (`$PYTHON_EXE`) and 
 - Design review S7 and S9 are open: on run 18's tree the partition pins lead by their insertion with +15 to +18 ps of
   error at SS and -11 to -14 ps at FF (nominal, placement estimates). Pads, whose delays scale 1.5 to 2.1 times from FF to
   SS, cannot make up a correction whose two corners differ in sign; a delay with a lower ratio on the gates' path (wire
-  or a trunk stage) is the fix still to try. S8 and S10 are fixed in run 18's tree (port registers within 32 ps of their
-  mean at both corners on estimates) and close with sign-off's `clocks` on a routed run
-  ([kitimat_rse routing 6](runs/kitimat_rse_route_6.rst)).
+  or a trunk stage) is the fix still to try. S8 and S10 were fixed in run 18's tree on estimates (port registers within
+  32 ps of their mean at both corners), but sign-off's `clocks` on the routed run 18 finds the port registers up to
+  83.4 ps from their mean at SS, so the port-skew aim is not met on routed data
+  ([kitimat_rse routing 6](runs/kitimat_rse_route_6.rst), [routing 7](runs/kitimat_rse_route_7.rst)).
 - The top's hold cells: run 18's tree holds 4,954, nearly all `HB4xp67` (run 17: 7,239, where the densest 20 um bin, at
   the north edge, held 128 of them on the input ports' paths). The input ports (minimum delay 0 from the
   flops' mean arrival, against 5% derates over about 650 ps of insertion), the register files' write data and the scan
