@@ -126,3 +126,30 @@ beat[0] registers are the late ones (S8 in the design review measured -32.0 to +
 Slack and electrical come from the first ECO's repair on global-route estimates (above). The power figure fell from
 run 14's 257.0 mW to 97.9 mW; the run's instance table gives 54.9 mW to the four partitions and 19.0 mW to the top's
 own cells (7.3 mW of it in 1,172 clock buffers), and the cause of the fall against run 14 has not been analysed.
+
+drc of run 18 with the first ECO, stopped
+-----------------------------------------
+
+``signoff run -j 4 signoff/kitimat_rse.toml --only drc --out build/signoff_top_s11a_drc`` on the first ECO's GDS was
+stopped after 78 minutes with 159 of its 334 windows reported, to give the cores to the second ECO; it has no verdict.
+Read from the window reports that it had written, the rules that failed on run 14 held 44 ``M4.S.2`` markers (in two
+windows over the descriptor pool, x = 174 to 192 um, y = 300 to 306 um) and 2 ``M3.W.1`` markers (one at x = 142.6 um,
+y = 286.3 um, not at the west edge); the other run-14 rules had none there. The drc row in ``signoff/pending`` still
+names run 14 until a whole drc run on run 18 has finished.
+
+ECO, second try (27068b8), not finished
+---------------------------------------
+
+``make NUM_CORES=14 build/kitimat_rse/6_final.gds`` at 27068b8 reran the ECO from ``5_2_route.odb`` (the first
+attempt, in a separate work tree, was stopped by the kernel's out-of-memory killer at 22 GB while the continuous
+integration and both sign-off runs were running beside it). Its repair now ran on the extraction::
+
+   before: setup -66.5 hold -6.8 slew 145 capacitance 0
+   clock_repeater (BUFx12f) for the same three clock pins; extracted parasitics read again, 2 nets estimated
+   [INFO RSZ-0038] Inserted 85 buffers in 80 nets.
+   [INFO RSZ-0094] Found 8 endpoints with setup violations.     -> +2.9 ps (4 threshold-voltage swaps)
+   [INFO RSZ-0046] Found 394 endpoints with hold violations.    -> +10.0 ps (368 hold buffers)
+   913 nets touched
+
+Its detailed routing was in iteration 0 when this record was written, and the session's end stops it; the stage's
+stamp now names 27068b8's scripts, so the next ``make`` starts the ECO again from ``5_2_route.odb``.

@@ -17,7 +17,7 @@ and its port band, holding the egress line buffer and its read logic, along the 
 sign-off run ends in SIGNOFF PASS with 29 checks ([rse_bank routing 3](runs/rse_bank_route_3.rst); route 11 at 6ac0bae
 before it, [rse_bank routing 2](runs/rse_bank_route_2.rst)). The top is routed clean but not signed off. Run 18 (cfb25f3, with its ECO at 502baf5) is the top's
 first run with no routing marker: detailed routing in two sessions ended with none, and the ECO kept it so. Its
-sign-off run, with drc run on its own, passed routing, lvs and ir (1.61% drop on VDD_AO and 1.83% on VSS, against 2%)
+sign-off run, with drc left out, passed routing, lvs and ir (1.61% drop on VDD_AO and 1.83% on VSS, against 2%)
 for the first time, found no clock pin over 60 ps at the typical corner, and passed 16 further checks; slack (-67.6 ps
 setup on 8 endpoints, -7.7 ps hold on 13), clocks (port registers up to 83.4 ps from their mean, against 62.5 ps) and
 electrical (91 slew misses at SS) stay open, each under its row in `signoff/pending`
@@ -49,7 +49,7 @@ a review finding or a failing test, named in its commit.
 | core clock, partition after the tree | 1.25 ns at SS and FF | WNS +60.2 ps, TNS 0, hold +4.1 ps extracted; sign-off slack passes (+45.9 / +4.1 ps) | [rse_bank routing 2](runs/rse_bank_route_2.rst), route 11 (6ac0bae) |
 | partition routing | no overflow before detailed routing, no DRC markers | 0 overflow after 3 iterations at a 0.35 derating; 0 markers after 5 detailed iterations; sign-off routing and drc pass (drc on a draw of 46 of 228 windows) | [rse_bank routing 2](runs/rse_bank_route_2.rst), route 11 (6ac0bae) |
 | top routing | no overflow before detailed routing, no DRC markers | run 18: 0 overflow, 0 markers after detailed routing (23,798 after its first iteration) and after the ECO, sign-off routing passes; run 14: 7,065 markers after the ECO (610 shorts in sign-off); run 12: 24,719 | [kitimat_rse routing 7](runs/kitimat_rse_route_7.rst), run 18 (cfb25f3, ECO 502baf5); [routing 4](runs/kitimat_rse_route_4.rst), run 14 (5b79a18) |
-| top sign-off | SIGNOFF PASS | run 18 with its first ECO: routing, lvs and ir (1.61% and 1.83%) pass, with 16 further checks, and design, bench, coverage and mutants in a run of their own; slack (-67.6 ps setup, -7.7 ps hold), clocks (port skew 83.4 ps against 62.5 ps) and electrical (91 slew misses at SS) open; drc on its own (see the record); run 14: 22 checks, routing, lvs, drc, ir, slack, clocks, electrical open | [kitimat_rse routing 7](runs/kitimat_rse_route_7.rst), run 18 (502baf5); [routing 4](runs/kitimat_rse_route_4.rst), run 14 |
+| top sign-off | SIGNOFF PASS | run 18 with its first ECO: routing, lvs and ir (1.61% and 1.83%) pass, with 16 further checks, and design, bench, coverage and mutants in a run of their own; slack (-67.6 ps setup, -7.7 ps hold), clocks (port skew 83.4 ps against 62.5 ps) and electrical (91 slew misses at SS) open; drc started on its own and stopped at 159 of 334 windows, without a verdict; run 14: 22 checks, routing, lvs, drc, ir, slack, clocks, electrical open | [kitimat_rse routing 7](runs/kitimat_rse_route_7.rst), run 18 (502baf5); [routing 4](runs/kitimat_rse_route_4.rst), run 14 |
 | hold after the tree, top | no misses | run 18: +6.83 ps with 4,954 hold cells in the database, setup +19.28 ps; run 17: -17.65 ps with 7,239; run 16: +7.31 ps with 6,098 (the repair's last-pass line had said 1,671, and the earlier runs' figures were taken from that line too) | [kitimat_rse routing 6](runs/kitimat_rse_route_6.rst), run 18 (cfb25f3) |
 | partition clock insertion | 255 ps at SS (budget derived again in the specification; 200 ps planned) | 239 ps at SS, 160 ps at FF (mean at the flops, extracted); sign-off's clock arrival 259 ps at SS on route 12 | views of route 11 (`build/kitimat_rse/views/*.insertion`); [rse_bank routing 3](runs/rse_bank_route_3.rst) |
 | partition pins ahead of the top's flops | by the partition's insertion | run 18's tree, placement estimates, nominal: +15.3 to +18.2 ps off at SS, -13.8 to -10.6 ps at FF (run 17: -2.7 to +0.3 and -16.6 to -13.4 ps); within 30 ps, outside design review S9's aim | [kitimat_rse routing 6](runs/kitimat_rse_route_6.rst) |
@@ -158,7 +158,8 @@ Icarus Verilog, Verilator 5, KLayout with its Python module (`$PYTHON_EXE`) and 
   8 endpoints, flush into the tile-done registers, whose clock arrives 87.5 ps before the launch; -7.7 ps hold on 13,
   egress beat scan hops), clocks (the port registers spread to 83.4 ps from their mean at SS, 70.1 ps at TT, against
   62.5 ps; the egress beat[0] registers late), electrical (91 slew misses at SS: single-load nets driven by AO22 cells
-  and the pool entries' scan-enable pins) and drc ([kitimat_rse routing 7](runs/kitimat_rse_route_7.rst)). The first
+  and the pool entries' scan-enable pins) and drc (no whole run on run 18 yet; its row still names run 14)
+  ([kitimat_rse routing 7](runs/kitimat_rse_route_7.rst)). The first
   ECO repaired on global-route estimates; the ECO at 27068b8 reads the extraction again after its clock edits and has
   not yet run whole. Its repair on the extraction still left 66 slew misses in a probe, which repair_design did not
   mend.
