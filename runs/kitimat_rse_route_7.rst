@@ -151,5 +151,6 @@ integration and both sign-off runs were running beside it). Its repair now ran o
    [INFO RSZ-0046] Found 394 endpoints with hold violations.    -> +10.0 ps (368 hold buffers)
    913 nets touched
 
-Its detailed routing was in iteration 0 when this record was written, and the session's end stops it; the stage's
+Its detailed routing left 4,234 markers after iteration 0 (the first ECO: 1,478) and was in iteration 1 when this
+record was written, and the session's end stops it; the stage's
 stamp now names 27068b8's scripts, so the next ``make`` starts the ECO again from ``5_2_route.odb``.
