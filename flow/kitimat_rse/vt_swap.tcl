@@ -4,16 +4,35 @@
 # flavours (_R, _L, _SL) with the same outline and pins, so a swap between
 # them changes no wire: the routed database stays as it is and only its GDS
 # changes. Run 18 with its third ECO and the marker repair left setup at
-# -6.05 ps on 2 endpoints (the flush register into the tile-done registers)
-# and 4 pins at 320 to 333 ps of slew at SS, where any repair that adds or
-# resizes cells would need the router again. This stage swaps, on the
-# extraction of the routed database:
+# -6.05 ps on 2 endpoints (the flush register into the tile-done registers),
+# 4 pins at 320 to 333 ps of slew at SS and port registers up to 84.4 ps
+# after the mean clock arrival (sign-off's limit: 62.5 ps), where any repair
+# that adds or resizes cells would need the router again. This stage swaps,
+# on the extraction of the routed database:
 # - the driver of each pin over the slew limit, to the fastest flavour;
+# - the clock gates in front of late port registers (below), and where such
+#   a register is over the limit the leaf buffer that feeds its gate;
 # - the cells on each failing setup path, to the fastest flavour, path by
 #   path, until no path fails or none has a cell left to swap.
-# Clock cells and registers are left alone, so that the tree's balance and
-# hold stand. The stage stops with an error if hold, which faster cells can
-# only make worse, fails afterwards, or if any cell moved or any net changed.
+# Other clock cells are left alone, so that the tree's balance stands, and
+# so are registers on setup paths, whose faster clock-to-output would take
+# hold margin from every path they launch. A register that drives a slew
+# miss is swapped: on run 18 the one miss left after the other swaps
+# (_48803_/A, 330.6 ps against 320 ps) hangs on a net from an SDFHx4
+# register, the largest scan register, which no resize can strengthen. The
+# stage stops with an error if hold, which faster cells can only make worse,
+# fails afterwards, or if any cell moved or any net changed.
+#
+# Port registers: the late ones sit behind egress gate clones (design review
+# S10), which the tree balanced as sinks, so each clone's own delay (42 to
+# 52 ps at SS in its _R flavour) comes on top of its leaf. Moving a clone's
+# clock pin one level up the tree was probed on run 18's repaired database
+# (scratch, global-route estimates on the moved nets): the estimates put 25
+# ps of wire and 97 ps of slew on the upper nets, so that the registers came
+# out 3 ps earlier, not the leaf buffer's 40; the true gain needs the router
+# and new hold repair. The swaps need neither: in the same probe the gates to
+# _SL took 20 ps off the latest register, and their leaf buffers to _SL
+# another 7.
 
 source $::env(PROJECT_ROOT)/flow/kitimat_rse/settings.tcl
 source $::env(PROJECT_ROOT)/flow/kitimat_rse/backend.tcl
@@ -48,23 +67,31 @@ foreach net [$block getNets] {
   dict set net_pins [$net getName] [llength [$net getITerms]]
 }
 
-# The fastest flavour of a standard cell, or "" where it is one already or
-# where it is a register, a clock cell or not a standard cell
-proc vt_fastest {inst} {
+# The fastest flavour of a standard cell: "" where it is one already, where
+# the kind of cell is not allowed, or where it is not a standard cell. Kinds:
+# logic (no register, latch or clock cell), register (logic and registers),
+# clock (clock gates and clock buffers too)
+proc vt_fastest {inst {kind logic}} {
   set master [$inst getMaster]
   set name [$master getName]
   if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> stem flavour]} {
     return ""
   }
-  if {[string match {*DFF*} $name] || [string match {SDF*} $name] || [string match {ICG*} $name]
-      || [string match {DLL*} $name] || [string match {DHL*} $name]} {
+  set register [expr {[string match {*DFF*} $name] || [string match {SDF*} $name]}]
+  if {[string match {DLL*} $name] || [string match {DHL*} $name] || ($register && $kind eq "logic")} {
     return ""
   }
+  # A cell on a clock net is a clock cell, unless it is a register, whose
+  # clock pin is a sink
+  set clock_cell [string match {ICG*} $name]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-      return ""
+    if {!$register && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      set clock_cell 1
     }
+  }
+  if {$clock_cell && $kind ne "clock"} {
+    return ""
   }
   set fast [$::db findMaster ${stem}SL]
   if {$fast eq "NULL" || [$fast getWidth] != [$master getWidth] || [$fast getHeight] != [$master getHeight]} {
@@ -79,8 +106,8 @@ proc vt_fastest {inst} {
 }
 
 set swaps 0
-proc vt_swap {inst why} {
-  set fast [vt_fastest $inst]
+proc vt_swap {inst why {kind logic}} {
+  set fast [vt_fastest $inst $kind]
   if {$fast eq ""} {
     return 0
   }
@@ -99,10 +126,192 @@ foreach violator [slew_violators] {
   }
   set driver [[$db_pin getNet] getFirstOutput]
   if {$driver ne "NULL"} {
-    vt_swap [$driver getInst] [format "slew %.1f ps at %s" $slew $pin_name]
+    vt_swap [$driver getInst] [format "slew %.1f ps at %s" $slew $pin_name] register
   }
 }
 puts $report "after the slew swaps: [vt_misses]"
+
+# Port registers: sign-off holds them within 5% of the 1,250 ps period
+# (62.5 ps) of the mean clock arrival of all of clk's registers
+set skew_limit 62.5
+# This session's arrivals (the slow corner's late ones, with the derate)
+# read about 7% above sign-off's: on run 18's final data the mean of clk's
+# 12,455 registers is 691.0 ps in sign-off's report and 739.8 ps here, and
+# its latest port register 775.4 ps there and 829.1 ps here. The limit is
+# scaled by that ratio where this stage judges a gate.
+set skew_late_scale 1.07
+# A gate is swapped when its latest port register is over this share of
+# the limit; its feeding leaf buffer too when that register is over the
+# limit
+set skew_swap_share 0.6
+# Inputs whose fanout is not a port path in the functional mode: the flow
+# releases scan enable and test mode (tree constraints), which sign-off
+# holds by case analysis there
+set skew_quiet_inputs {scan_en test_mode}
+# The clock ports (the functional SDC's clk, pclk and tck)
+set skew_clock_ports {clk pclk tck}
+
+proc skew_register_clock {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match {*DFF*} $master] || [string match {SDF*} $master]} {
+    return [$inst getName]/CLK
+  }
+  return ""
+}
+proc skew_through {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && ![string match ICG* [$master getName]] && [skew_register_clock $inst] eq ""}]
+}
+proc skew_port_registers {} {
+  set block [ord::get_db_block]
+  set clk_pins {}
+  # Keyed by the database's names, which the timer's full names escape
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict set clk_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $pin
+  }
+  set found {}
+  set clock_ports $::skew_clock_ports
+  # Forward from the inputs
+  set queue {}
+  set seen {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] eq "INPUT" && $name ni $clock_ports && $name ni $::skew_quiet_inputs
+        && [$bterm getNet] ne "NULL"} {
+      lappend queue [$bterm getNet]
+    }
+  }
+  while {[llength $queue]} {
+    set net [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set clock [skew_register_clock $inst]
+      if {$clock ne "" && [dict exists $clk_pins $clock]} {
+        dict set found $clock [dict get $clk_pins $clock]
+      } elseif {[skew_through $inst]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend queue [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  # Backward from the outputs
+  set queue {}
+  set seen {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL"} {
+      lappend queue [$bterm getNet]
+    }
+  }
+  while {[llength $queue]} {
+    set net [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set clock [skew_register_clock $inst]
+      if {$clock ne "" && [dict exists $clk_pins $clock]} {
+        dict set found $clock [dict get $clk_pins $clock]
+      } elseif {[skew_through $inst]} {
+        foreach in [$inst getITerms] {
+          if {[$in isInputSignal] && [$in getNet] ne "NULL"} {
+            lappend queue [$in getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Each port register's arrival at the slow corner, the mean arrival of all
+# of clk's registers, and the worst deviation of a port register from it,
+# in ps
+proc skew_arrivals {registers} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    if {[string match {*DF*} [get_property [$pin instance] ref_name]]} {
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  set mean [expr {$total / $count}]
+  set arrivals {}
+  dict for {name pin} $registers {
+    dict set arrivals $name [get_property $pin arrival_max_rise]
+  }
+  set worst 0.0
+  set worst_name ""
+  set over 0
+  dict for {name arrival} $arrivals {
+    set deviation [expr {abs($arrival - $mean)}]
+    if {$deviation > $worst} {
+      set worst $deviation
+      set worst_name $name
+    }
+    if {$deviation > $::skew_limit * $::skew_late_scale} {
+      incr over
+    }
+  }
+  return [list $arrivals $mean $worst $worst_name $over]
+}
+
+proc skew_line {label registers} {
+  lassign [skew_arrivals $registers] arrivals mean worst worst_name over
+  return [format "%s: %d port registers, mean of clk's registers %.1f ps, worst %.1f ps from it (%s), %d over %.1f ps (sign-off's %.1f ps scaled)" \
+    $label [dict size $registers] $mean $worst $worst_name $over [expr {$::skew_limit * $::skew_late_scale}] $::skew_limit]
+}
+
+set registers [skew_port_registers]
+if {![dict size $registers]} {
+  error "vt swap: no port registers found"
+}
+puts $report [skew_line "port registers before the clock swaps" $registers]
+lassign [skew_arrivals $registers] arrivals mean worst worst_name over
+set scaled_limit [expr {$skew_limit * $skew_late_scale}]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm GCLK] getNet] eq "NULL"} {
+    continue
+  }
+  set latest ""
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    if {[dict exists $arrivals $name]} {
+      set deviation [expr {[dict get $arrivals $name] - $mean}]
+      if {$latest eq "" || $deviation > $latest} {
+        set latest $deviation
+      }
+    }
+  }
+  if {$latest eq "" || $latest <= $skew_swap_share * $scaled_limit} {
+    continue
+  }
+  vt_swap $inst [format "port register %.1f ps after the mean" $latest] clock
+  set feed [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$latest > $scaled_limit && $feed ne "NULL" && [string match BUF* [[[$feed getInst] getMaster] getName]]} {
+    vt_swap [$feed getInst] [format "feeds %s, port register %.1f ps after the mean" [$inst getName] $latest] clock
+  }
+}
+puts $report [skew_line "port registers after the clock swaps" $registers]
+puts $report "after the clock swaps: [vt_misses]"
 
 # Setup: the cells on each failing path, worst path first
 for {set round 1} {$round <= 20} {incr round} {
