@@ -199,7 +199,12 @@ plusargs (``test=NAME``).
        feeding leaves arrive 49 to 60 ps after the port registers' mean of 716.9 ps and whose ``ICGx5`` adds 42 to
        52 ps. The likely cause is that the tree balances each clone's clock pin with the registers as a sink, so the
        clone's own delay and its subtree come on top; the remedy for a next tree is to clock these clones earlier by
-       that delay (record "kitimat_rse routing 8").
+       that delay (record "kitimat_rse routing 8"). On the routed run 18 the threshold-voltage swap stage (7175ae1)
+       takes the 9 gates in front of late port registers from ``ICGx5_ASAP7_75t_R`` to ``_SL`` and the 4 leaf buffers
+       that feed the gates of registers over the limit from ``BUFx8_ASAP7_75t_L`` to ``_SL`` (no wire changes); moving
+       the clones' clock pins up the tree was probed and gained 3 ps on estimates. Sign-off's ``clocks`` at 7175ae1
+       then passes port skew at 60.6 ps (SS), 57.3 ps (TT) and 55.3 ps (FF) (record "kitimat_rse routing 9"); closed,
+       with 1.9 ps to spare at SS. A next tree should still clock these clones earlier.
      - tree-stage split count and port report; sign-off's ``clocks`` on the routed top
    * - S11
      - The Test section said that chains ordered by clock group let neighbouring stages share a subtree. With the

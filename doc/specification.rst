@@ -515,7 +515,12 @@ equivalence, structure and crossing checks read the cloned netlist as before. Th
 clock ports' nets only, so that the gates and clones are its sinks and no subtree grows beneath them. On run 16's
 placement the clones (1,756 of them) took the tree buffers below the staging and pool gates from 2,315 to none, the
 nets split after the tree from 208 (1,232 buffers) to 63 (195), and the densest 20 um bin from 48.7% to 40.3%, with
-no clock pin over 60 ps at TT on estimates (kitimat_rse routing 6).
+no clock pin over 60 ps at TT on estimates (kitimat_rse routing 6). The tree balances a clone's clock pin as a sink,
+so the clone's own delay comes on top of its leaf: on the routed run 18 the egress clones in front of the output
+registers left 38 port registers more than sign-off's 62.5 ps after the mean at SS, up to 84.4 ps. After routing, the
+threshold-voltage swap stage takes such clones (and, where a register is over that limit, the leaf buffer that feeds
+its clone) to their SLVT flavour, which has the same outline and pins; on run 18 that took 9 clones and 4 leaf buffers
+and left the port registers within 60.6 ps at SS (kitimat_rse routing 9).
 
 The top cannot reach a far partition's pin early enough through its own tree, because the clock enters at the north end of
 the west edge and the east partition lies more than 500 um away. Each partition clock gate (an ``ICGx8DC``, since it drives

@@ -206,6 +206,15 @@ counts from detailed routing.
      - 0
      - 251 after the ECO, 0 after the marker repair
      - 485 x 335 um
+   * - `kitimat_rse routing 9, run 18, threshold-voltage swaps and make signoff <kitimat_rse_route_9.rst>`_
+     - 7175ae1 (swap stage), 14eb774 (sign-off)
+     - swaps, GDS, make signoff on the built data, top sign-off: SIGNOFF PASS
+     - +0.62 (extracted, swap stage; sign-off +0.62)
+     - 0 at sign-off; -1.21 in the finishing stage's report (one output budget, ``scan_out[44]``)
+     - +3.57 (swap stage; sign-off +3.6 at FF)
+     - 0
+     - 0 (no wire changed after the marker repair)
+     - 485 x 335 um
 
 Other records
 -------------
@@ -239,6 +248,10 @@ Other records
    * - `kitimat_rse routing 7 <kitimat_rse_route_7.rst>`_
      - run 18 routed with no marker, the router's incremental passes on a routed database, the ECO on global-route
        estimates and on the extraction, the typical-corner clock slew repeater, and the top's sign-off on run 18
+   * - `kitimat_rse routing 9 <kitimat_rse_route_9.rst>`_
+     - run 18's threshold-voltage swaps at the egress gate clones and a slew-miss register, ``make signoff`` on the
+       built data, the top's first SIGNOFF PASS, and a clean-checkout ``make signoff`` stopped in the partition's
+       detailed routing
    * - `kitimat_rse routing 8 <kitimat_rse_route_8.rst>`_
      - run 18's third ECO with slew repeaters, the marker repair in a new router session, the partition's and the
        top's whole sign-off runs, the project's own checks on that final data, and the threshold-voltage swap stage's

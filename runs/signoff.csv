@@ -6,11 +6,11 @@ kitimat_rse,core_area_um2,162369
 kitimat_rse,die_area_um2,162475
 kitimat_rse,excepted_endpoints,1756
 kitimat_rse,exceptions,26
-kitimat_rse,hold_slack_ns,0.000546
+kitimat_rse,hold_slack_ns,0.003575
 kitimat_rse,max_delays_ns,3.75
 kitimat_rse,period_ns,1.25
-kitimat_rse,power_mw,260.707
-kitimat_rse,setup_slack_ns,-0.00605
+kitimat_rse,power_mw,260.727
+kitimat_rse,setup_slack_ns,0.000617
 kitimat_rse,synth_cells,50811
 kitimat_rse,timed_endpoints,90247
 kitimat_rse,wire_length_um,1.79105e+06

@@ -12,30 +12,31 @@ eight 128x64 staging and four 64x64 descriptor register files in the top.
 The bank partition routed and filled (110 x 189 um, route 11), with its line memories flush with the west and east edges
 and its port band, holding the egress line buffer and its read logic, along the north edge.
 
-**The design is not signed off.** The partition is signed off. Route 12, built again from an empty build folder at
-80811f7, reaches GDS with no routing marker, +59.0 ps setup and +3.7 ps hold on extracted parasitics, and its whole
-sign-off run ends in SIGNOFF PASS with 29 checks ([rse_bank routing 3](runs/rse_bank_route_3.rst); route 11 at 6ac0bae
-before it, [rse_bank routing 2](runs/rse_bank_route_2.rst)). The top is routed clean but not signed off. Run 18 (cfb25f3 to
-detailed routing; its third ECO at 67bb5af and the marker repair at 9bff474) carries the ECO's slew repeaters and
-repair on the extraction, then a new router session that repaired the 251 markers that the ECO's own session had
-left. Its whole sign-off run at 9bff474 (3,915 s on 12 jobs, beside the partition's whole run that ends in SIGNOFF
-PASS) passes 25 checks, among them routing, lvs, drc (the first whole drc on the top since run 14, no judged marker),
-ir (1.61% on VDD_AO, 1.83% on VSS, against 2%), levels, gatesim (18 of 18) and hold at every mode and corner. Open:
-slack (-6.05 ps setup on 2 endpoints, flush into the tile-done registers), clocks (port registers up to 84.4 ps from
-their mean at SS, 71.1 at TT and 63.4 at FF, against 62.5 ps; the egress registers behind gate clones late) and
-electrical (4 pins up to 332.6 ps of slew at SS), each under its row in `signoff/pending`; drc fails only because its
-pending row, naming run 14, was still there ([kitimat_rse routing 8](runs/kitimat_rse_route_8.rst)). The project's own
+**The design is not signed off.** Both levels pass their sign-off runs on the built data, but `make signoff` has not
+run whole from a clean checkout, and the project's flat timing fails in the off mode. The partition: route 12, built
+again from an empty build folder at 80811f7, reaches GDS with no routing marker, +59.0 ps setup and +3.7 ps hold on
+extracted parasitics, and its whole sign-off run ends in SIGNOFF PASS with 29 checks
+([rse_bank routing 3](runs/rse_bank_route_3.rst)), again in `make signoff` at 7175ae1 (920 s). The top: run 18
+(cfb25f3 to detailed routing; third ECO 67bb5af, marker repair 9bff474, threshold-voltage swaps 7175ae1) is routed
+clean, and its whole sign-off run at 14eb774 ends in SIGNOFF PASS with 29 checks (5,279 s on 12 jobs,
+[kitimat_rse routing 9](runs/kitimat_rse_route_9.rst)): slack at every mode and corner (+0.62 ps setup at SS, on a
+register-file path whose view is typical only; +3.6 ps hold at FF), port skew within 60.6 ps of the mean at SS (limit
+62.5 ps), no slew miss (worst 319.9 ps against 320 ps), drc with no judged marker on its 334 windows, lvs, routing,
+ir (1.61% on VDD_AO, 1.07% on VDD_SW, 1.83% on VSS, against 2%), levels and gatesim (18 of 18). The margins are thin.
+The swap stage that closed the last misses changes no wire: after the marker repair it takes cells to their fastest
+threshold-voltage flavour, at the drivers of slew misses, at the clock gates in front of late port registers (and the
+leaf buffers that feed those whose registers are over the limit) and along failing setup paths
+([kitimat_rse routing 9](runs/kitimat_rse_route_9.rst); [routing 8](runs/kitimat_rse_route_8.rst) for the ECO and the
+marker repair). `make signoff` at 7175ae1 on the built data (8,515 s) passed every step but flat timing (off mode's
+204 unconstrained endpoints, below) and the top's run, which then failed only on its two pending rows with nothing left
+under them; the rows were removed and the top run again. Runs 12 and 14 before run 18 ended with 24,719 and 7,065
+markers ([kitimat_rse routing 4](runs/kitimat_rse_route_4.rst)); run 16 found the cause in the gated trees of the
+staging slots and the descriptor pool ([kitimat_rse routing 5](runs/kitimat_rse_route_5.rst)), and runs 17 and 18
+clone each clock gate beside its flops' clusters and feed the partition pins by a trunk balanced at both corners
+([kitimat_rse routing 6](runs/kitimat_rse_route_6.rst), [routing 7](runs/kitimat_rse_route_7.rst)). The project's own
 clock report on this data puts the partitions' flops within 30 ps of the top's at SS and FF (design review S7 closed).
-Runs 12 and 14 before it ended with 24,719 and 7,065 markers ([kitimat_rse routing 4](runs/kitimat_rse_route_4.rst));
-run 16 found the cause in the gated trees of the staging slots and the descriptor pool
-([kitimat_rse routing 5](runs/kitimat_rse_route_5.rst)), and runs 17 and 18 clone each clock gate beside its flops'
-clusters and feed the partition pins by a trunk balanced at both corners
-([kitimat_rse routing 6](runs/kitimat_rse_route_6.rst), [routing 7](runs/kitimat_rse_route_7.rst)). A stage
-after the marker repair swaps cells to their fastest threshold-voltage flavour, which changes no wire (950a8ed): on
-the same run it took setup to +0.62 ps with hold at +0.55 ps and left 1 slew miss, and sign-off's timing and lvs
-groups on that GDS (`--only`, so no sign-off) pass slack and lvs; drc and the other groups have not run on it.
-`make signoff` runs the whole sign-off from a clean checkout; it has not yet been run whole from a clean checkout, since
-the top's flow does not fit one session.
+A `make signoff` from a clean checkout was started at 7175ae1 and stopped in the partition's detailed routing: the
+whole flow of both levels with the sign-off runs takes longer than one eight-hour session on this machine.
 
 ## RTL freeze
 
@@ -55,7 +56,7 @@ a review finding or a failing test, named in its commit.
 | core clock, partition after the tree | 1.25 ns at SS and FF | WNS +60.2 ps, TNS 0, hold +4.1 ps extracted; sign-off slack passes (+45.9 / +4.1 ps) | [rse_bank routing 2](runs/rse_bank_route_2.rst), route 11 (6ac0bae) |
 | partition routing | no overflow before detailed routing, no DRC markers | 0 overflow after 3 iterations at a 0.35 derating; 0 markers after 5 detailed iterations; sign-off routing and drc pass (drc on a draw of 46 of 228 windows) | [rse_bank routing 2](runs/rse_bank_route_2.rst), route 11 (6ac0bae) |
 | top routing | no overflow before detailed routing, no DRC markers | run 18: 0 overflow, 0 markers after detailed routing; the third ECO's session left 251, and the marker repair in a new session 0; sign-off routing (0 opens, 0 shorts) and drc pass; run 14: 7,065 markers after the ECO; run 12: 24,719 | [kitimat_rse routing 8](runs/kitimat_rse_route_8.rst), run 18 (cfb25f3, ECO 67bb5af, repair 9bff474); [routing 4](runs/kitimat_rse_route_4.rst), run 14 (5b79a18) |
-| top sign-off | SIGNOFF PASS | run 18 (third ECO, marker repair), whole run: 25 checks pass, among them routing, lvs, drc, ir (1.61% and 1.83%), levels, gatesim and hold; slack (-6.05 ps setup, 2 endpoints), clocks (port skew 84.4 ps at SS against 62.5 ps) and electrical (4 slew misses at SS) open; drc fails only on its stale pending row; run 14: 22 checks | [kitimat_rse routing 8](runs/kitimat_rse_route_8.rst), run 18 (9bff474); [routing 4](runs/kitimat_rse_route_4.rst), run 14 |
+| top sign-off | SIGNOFF PASS | run 18 (third ECO, marker repair, threshold-voltage swaps), whole run at 14eb774: SIGNOFF PASS, 29 checks (setup +0.62 ps, hold +3.6 ps, port skew 60.6 ps at SS against 62.5 ps, worst slew 319.9 ps against 320 ps, drc with no judged marker, ir 1.83%); at 9bff474 before the swaps: 25 checks, slack, clocks and electrical open; run 14: 22 checks | [kitimat_rse routing 9](runs/kitimat_rse_route_9.rst), run 18 (14eb774); [routing 8](runs/kitimat_rse_route_8.rst), run 18 (9bff474); [routing 4](runs/kitimat_rse_route_4.rst), run 14 |
 | hold after the tree, top | no misses | run 18: +6.83 ps with 4,954 hold cells in the database, setup +19.28 ps; run 17: -17.65 ps with 7,239; run 16: +7.31 ps with 6,098 (the repair's last-pass line had said 1,671, and the earlier runs' figures were taken from that line too) | [kitimat_rse routing 6](runs/kitimat_rse_route_6.rst), run 18 (cfb25f3) |
 | partition clock insertion | 255 ps at SS (budget derived again in the specification; 200 ps planned) | 239 ps at SS, 160 ps at FF (mean at the flops, extracted); sign-off's clock arrival 259 ps at SS on route 12 | views of route 11 (`build/kitimat_rse/views/*.insertion`); [rse_bank routing 3](runs/rse_bank_route_3.rst) |
 | partition pins ahead of the top's flops | by the partition's insertion, within 30 ps | routed run 18 (third ECO, marker repair), `make clock-report`: -23.9 to +0.1 ps at SS, +4.4 to +26.0 ps at FF; run 18's tree on placement estimates, nominal: +15.3 to +18.2 ps at SS, -13.8 to -10.6 ps at FF | [kitimat_rse routing 8](runs/kitimat_rse_route_8.rst); [routing 6](runs/kitimat_rse_route_6.rst) |
@@ -94,8 +95,9 @@ Each stage of the flow has a target, and a stage reruns when the content of its 
 | top | `top-synth`, `top-views-early`, `top-floorplan`, `top-bumps`, `top-place`, `top-timing`, `top-cts`, `top-grt`, `top-route`, `top-views`, `top-eco`, `top-final`, `top-gds`, `top-early` |
 | both | `signoff`, `handoff` |
 
-The top is placed, clocked and routed on early views of the partition, written from its clock-tree database, so it need
-not wait for the partition's detailed routing. The abstract is the same at every stage from the partition's power grid
+The top is placed on early views of the partition, written from its clock-tree database, so its synthesis, floorplan and
+placement need not wait for the partition's detailed routing; its tree and the stages after it read the routed
+partition's views, to which the tree is balanced. The abstract is the same at every stage from the partition's power grid
 on (M1 to M6 blocked over the outline, pins fixed by the floorplan), and `top-eco` checks that it matches the routed
 partition's before it repairs the routed top on extracted parasitics and the routed partition's views. The `eco` stages
 extract the routed database in a session of their own, repair slew, capacitance, setup and hold, and reroute only the
@@ -160,20 +162,20 @@ Icarus Verilog, Verilator 5, KLayout with its Python module (`$PYTHON_EXE`) and 
 
 ## Open items
 
-- The top's sign-off misses on run 18 with its third ECO and the marker repair, each with a row in `signoff/pending`:
-  slack (-6.05 ps setup on 2 endpoints, flush into the tile-done registers), clocks (port registers up to 84.4 ps from
-  their mean at SS, 71.1 ps at TT, 63.4 ps at FF, against 62.5 ps) and electrical (4 pins up to 332.6 ps of slew at
-  SS, AO22x2 drivers) ([kitimat_rse routing 8](runs/kitimat_rse_route_8.rst)). The
-  threshold-voltage swap stage (950a8ed) then closed slack (`--only timing,lvs` on its GDS) and left one slew miss,
-  `_48803_/A` at 330.6 ps behind an `SDFHx4` register that it does not swap; drc and a whole run on that GDS are still
-  to come. The late port registers
-  sit behind egress gate clones whose feeding leaves arrive 49 to 60 ps after the mean and which add 42 to 52 ps
-  each (a probe on the first ECO's data); clocking those clones earlier needs a new tree (design review S10).
+- `make signoff` has not run whole from a clean checkout. A clone at 7175ae1 with no build folder placed the top and
+  routed the partition globally in 37 minutes and was stopped about 2.5 hours into the partition's detailed routing (8,577 s
+  in the working build); the top's tree waits for that routing. Both levels' flows and sign-off runs together need
+  more than one session ([kitimat_rse routing 9](runs/kitimat_rse_route_9.rst)).
+- The top's SIGNOFF PASS (run 18 at 14eb774) holds with thin margins: port skew 60.6 ps at SS against 62.5 ps, slew
+  319.9 ps against 320 ps, setup +0.62 ps (a register-file path, whose view is typical only, so an estimate) and
+  hold +3.6 ps at FF. The port skew rests on threshold-voltage swaps of 9 egress gate clones and 4 leaf buffers; a
+  next tree should clock those clones earlier by their own delay (design review S10).
 - Stage times on 14 threads, run 18: detailed routing 4,427 s to its checkpoint and 3,827 s after it (50 minutes of it
   in the router's first three passes on the checkpoint, which on a routed database route only nets without wires);
   the third ECO 6,720 s (the router's first passes over every region ran twice, since DRT-1231 restarted its routing); the
   marker repair 1,595 s (one incremental pass of 22 minutes to read the markers); the top's whole sign-off 3,915 s
-  on 12 jobs and the partition's 1,265 s on 6. A whole `make signoff` of the top does not fit in one session.
+  on 12 jobs and the partition's 1,265 s on 6; at 7175ae1 the threshold-voltage stage 267 s, the finishing stage 362 s,
+  and `make signoff` on the built data 8,515 s (flat timing 857 s, the partition's run 920 s, the top's 5,312 s).
 - The ECO's routing on a routed database: the third ECO (449 cells added, 908 nets touched) stopped once on DRT-1231
   and started again, and its session ended with 251 markers unchanged from iteration 5 to 16; a new router session
   read 10 markers on the same database and cleared them in one step. The markers that one session reports are not
@@ -182,11 +184,11 @@ Icarus Verilog, Verilator 5, KLayout with its Python module (`$PYTHON_EXE`) and 
   that the ungated flops are balanced to. The top makes up for it by delaying its own tree to about 690 ps. Flat timing
   showed the partitions' flops 64 to 101 ps ahead of the top's mean at SS on run 12
   ([own checks on final data 1](runs/own_checks_final_1.rst)) and -51.0 to +6.8 ps from it on run 14.
-- The project's own checks on run 18's final data (third ECO, marker repair): clock report, clamp, layout, UPF and
-  scan-input checks and the scan, power-off and reset simulations pass; flat timing fails on the top's setup miss
-  above (-6.0 ps, 2 endpoints), which equals sign-off's, and on the off mode's 204 unconstrained endpoints (below)
-  ([kitimat_rse routing 8](runs/kitimat_rse_route_8.rst)). The finishing stage's netlist keeps tap, filler and decap
-  cells, so the cross-level checks read netlists written without them.
+- The project's own checks on run 18's final data at 7175ae1 (`make signoff`): clock report, clamp, layout, UPF and
+  scan-input checks and the scan, power-off and reset simulations pass; flat timing passes setup and hold in every
+  mode and corner (top +0.6 ps setup, boundary +0.4 ps hold at the fast corner) and fails on the off mode's 204
+  unconstrained endpoints (below) ([kitimat_rse routing 9](runs/kitimat_rse_route_9.rst)). The finishing stage's
+  netlist keeps tap, filler and decap cells, so the cross-level checks read netlists written without them.
 - During a core reset the APB side's capture registers in the core take pclk data every cycle, which can go metastable
   while APB writes. Everything that reads them is held by the core reset, and they are loaded again at the next request,
   so no wrong value leaves them. The bench case `test=reset_apb` writes the holding registers and pushes during a core
@@ -204,12 +206,12 @@ Icarus Verilog, Verilator 5, KLayout with its Python module (`$PYTHON_EXE`) and 
   can catch them ([function checks 3](runs/function_checks_3.rst)). Run 12's sign-off run names the same three in the top.
 - The bench's eight runs took 14.9 to 17.3 s of simulation with the machine loaded (load average 10 to 15), against 15 s.
   With `test=reset_apb` added the nine runs took 12.3 s (`signoff run --only bench`, at f455763).
-- Design review S9 is open and S7 closed: on run 18's tree the partition pins lead by their insertion with +15 to +18
-  ps of error at SS and -11 to -14 ps at FF (nominal, placement estimates), and on the routed run 18 with its third ECO
-  the project's clock report puts the partitions' flops within 30 ps of the top's at both corners (-23.9 to +0.1 ps at
-  SS, +4.4 to +26.0 ps at FF) and flat hold at FF passes. S8 and S10 were fixed in run 18's tree on estimates, but
-  sign-off's `clocks` on the routed run 18 finds the port registers up to 84.4 ps from their mean at SS, so the
-  port-skew aim is not met on routed data ([kitimat_rse routing 8](runs/kitimat_rse_route_8.rst)).
+- Design review S9 is open and S7 and S10 closed: on run 18's tree the partition pins lead by their insertion with +15
+  to +18 ps of error at SS and -11 to -14 ps at FF (nominal, placement estimates), and on the routed run 18 with its
+  third ECO the project's clock report puts the partitions' flops within 30 ps of the top's at both corners (-23.9 to
+  +0.1 ps at SS, +4.4 to +26.0 ps at FF) and flat hold at FF passes. Sign-off's `clocks` on the routed run 18 found
+  the port registers up to 84.4 ps from their mean at SS before the threshold-voltage swaps of the egress gate clones,
+  and 60.6 ps after them ([kitimat_rse routing 9](runs/kitimat_rse_route_9.rst)).
 - The top's hold cells: run 18's tree holds 4,954, nearly all `HB4xp67` (run 17: 7,239, where the densest 20 um bin, at
   the north edge, held 128 of them on the input ports' paths). The input ports (minimum delay 0 from the
   flops' mean arrival, against 5% derates over about 650 ps of insertion), the register files' write data and the scan
