@@ -91,7 +91,7 @@ took 10 s; not from a clean checkout), started 2026-12-25 00:19 UTC, with the cl
 
 - flat-timing: every class passes setup and hold in every mode and corner (top setup +0.6 ps, hold +3.6 ps at the
   fast corner; boundary hold +0.4 ps at the fast corner); it fails on the off mode's 204 unconstrained endpoints, the
-  known miss listed in README (its list starts with scan inputs of top registers, such as
+  known miss listed under Open items (its list starts with scan inputs of top registers, such as
   ``u_crossbar.beat_data[356]$_DFF_P_/SI``).
 - signoff-rse_bank: SIGNOFF PASS, 29 checks, 920 s on 12 jobs.
 - signoff-kitimat_rse: 28 checks pass, among them slack (54 of 54: setup +0.62 ps at SS, hold +3.6 ps at FF), drc
