@@ -92,7 +92,10 @@
       "+test=resets",
       "+test=reset_apb",
       "+test=power",
-      "+test=jtag"
+      "+test=jtag",
+      "+test=reset_egress",
+      "+test=reset_edges",
+      "+test=power_restore"
     ]
   },
   "spec": "doc/specification.rst",

@@ -69,7 +69,10 @@
       "+test=skew",
       "+test=resets",
       "+test=power",
-      "+test=jtag"
+      "+test=jtag",
+      "+test=reset_egress",
+      "+test=reset_edges",
+      "+test=power_restore"
     ],
     "instance": "dut.u_bank0"
   },

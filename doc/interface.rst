@@ -23,8 +23,8 @@ Ports
      - core clock, 800 MHz
    * - ``rst_n``
      - in
-     - ``clk``
-     - core reset, active low, held for at least 16 ``clk`` cycles
+     -
+     - core reset, active low, asynchronous to ``clk``, held for at least 16 ``clk`` cycles
    * - ``in_valid``, ``in_ready``
      - in, out
      - ``clk``
@@ -323,7 +323,10 @@ Resets
    * - ``rst_n``
      - Empties the queue without ``tile_done`` and without counting aborts, discards every flit and line inside the engine,
        clears the counters, and puts the partitions into the off state (clamps set, clocks stopped, reset held).
-       ``in_ready`` and ``eg_valid`` are low from the first cycle of reset. When the reset ends with ``pm_off_req`` low, the
+       Counted from the first rising edge of ``clk`` after ``rst_n`` falls (the next one if the fall comes within a setup
+       time of it), ``in_ready`` and ``eg_valid`` are low from the fourth edge. A flit accepted before then is discarded. A
+       line delivered at the second or third edge leaves the port, but its tile gets no ``tile_done`` and counts as lost
+       like the other queued tiles. When the reset ends with ``pm_off_req`` low, the
        engine restores the partitions as in the power sequence and then raises ``in_ready``. When it ends with ``pm_off_req``
        high, the engine raises ``pm_off_ack`` and stays off. During a core reset, reads of core registers return ``apb_slverr``
        and a push is rejected with code 8. ``pm_off_ack`` is low and ``pm_idle`` is high during reset, since no tile is queued.

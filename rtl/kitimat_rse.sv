@@ -49,8 +49,6 @@ module kitimat_rse
 );
 
   logic                                  core_rst_n;
-  logic                                  ingress_ready;
-  logic                                  egress_valid;
 
   logic                                  lk_valid;
   logic [SLOT_W-1:0]                     lk_slot;
@@ -220,7 +218,7 @@ module kitimat_rse
     .flush         (flush),
     .accept_flits  (accept_flits),
     .in_valid      (in_valid),
-    .in_ready      (ingress_ready),
+    .in_ready      (in_ready),
     .in_tile       (in_tile),
     .in_coord      (in_coord),
     .in_data       (in_data),
@@ -426,7 +424,7 @@ module kitimat_rse
     .egl_dest     (egl_dest),
     .egl_base     (egl_base),
     .egl_tile     (egl_tile),
-    .eg_valid     (egress_valid),
+    .eg_valid     (eg_valid),
     .eg_ready     (eg_ready),
     .eg_tile      (eg_tile),
     .eg_addr      (eg_addr),
@@ -436,12 +434,6 @@ module kitimat_rse
     .egress_stop  (egress_stop),
     .egress_empty (egress_empty)
   );
-
-  // Close both ports with the raw reset pin, because the synchronized core
-  // reset reaches their registers two cycles later. Whatever the registers
-  // take in those cycles is discarded by the reset.
-  assign in_ready = ingress_ready & rst_n;
-  assign eg_valid = egress_valid & rst_n;
 
   // Copy the isolate flop beside each partition's clamps
   // One flop would drive 2,152 clamps across the die, which takes most of a

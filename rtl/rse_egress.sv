@@ -286,6 +286,8 @@ module rse_egress
   end
 
   // Report each delivered line with its tag
+  // eg_valid is out_valid itself, so a delivery counts exactly the transfers
+  // that the pins show, around a core reset too.
   assign dlv_valid = out_valid & eg_ready;
   assign dlv_tag = out_head[TAG_W-1:0];
 

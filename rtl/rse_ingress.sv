@@ -55,6 +55,8 @@ module rse_ingress
   logic [SLOT_W:0]         occupied_next;
 
   // Capture the pins
+  // in_ready is the port itself, a flop cleared by the core reset, so a flit
+  // is captured exactly when the pins show a transfer.
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       flit_valid <= 1'b0;

@@ -107,7 +107,9 @@ module rse_power
 
       // Acknowledge a cycle after isolate rises, once the clamp copies in the top hold
       pm_off_ack <= ((state == ST_OFF) & (state_next == ST_OFF)) | ((state_next == ST_RESTORE) & pm_off_ack);
-      accept_flits <= (state_next == ST_ON) & ~bist_active;
+      // A request sampled as the restore ends keeps the port shut through
+      // the one cycle in ON before the drain.
+      accept_flits <= (state_next == ST_ON) & ~off_req & ~bist_active;
       stop_pick <= (state_next != ST_ON) | bist_active;
       flush <= (state == ST_DRAIN) & (state_next == ST_ABORT);
       egress_stop <= (state_next == ST_ABORT) | (state_next == ST_OFF) | (state_next == ST_RESTORE);

@@ -174,6 +174,7 @@ module kitimat_rse_tb;
   bit reported[string];
   real clk_period = 1.25;
   real watchdog_ns = 100000.0;
+  logic clk_probe = 1'b0;
   logic pclk_probe = 1'b0;
   logic tck_probe = 1'b0;
   logic tck_running = 1'b1;
@@ -193,6 +194,10 @@ module kitimat_rse_tb;
   logic abort_expected = 1'b0;
   logic bist_active = 1'b0;
   logic monitor_on = 1'b0;
+  logic pins_directed = 1'b0;
+  logic edge_watch = 1'b0;
+  realtime last_rise = 0.0;
+  longint finishing[int];
   logic stale_watch = 1'b0;
   logic [15:0] stale_tile = '0;
   int stale_lines = 0;
@@ -276,6 +281,18 @@ module kitimat_rse_tb;
       clk = 1'b1;
       #(clk_period / 2.0);
       clk = 1'b0;
+    end
+  end
+
+  // Sample the core-domain pins just before each rising edge of clk
+  initial begin : core_probe
+    void'($value$plusargs("period_ns=%f", clk_period));
+    #(clk_period / 2.0 - PROBE_LEAD);
+    forever begin
+      clk_probe = 1'b1;
+      #(PROBE_LEAD);
+      clk_probe = 1'b0;
+      #(clk_period - PROBE_LEAD);
     end
   end
 
@@ -542,6 +559,9 @@ module kitimat_rse_tb;
 
   // Core reset empties the pool without tile_done or abort counts
   function automatic void model_core_reset();
+    foreach (awaiting_done[i])
+      if (is_queued(awaiting_done[i]))
+        finishing[awaiting_done[i]] = longint'(tiles[awaiting_done[i]].last_delivery);
     foreach (tiles[id])
       if (is_queued(id)) begin
         tiles[id].state = TILE_LOST;
@@ -585,6 +605,8 @@ module kitimat_rse_tb;
         if (tile_done)
           score_done(tile_done_id);
         watch_done_latency();
+      end else if (core_low_edges < 3) begin
+        watch_reset_done();
       end
     end
 
@@ -598,7 +620,8 @@ module kitimat_rse_tb;
       default: eg_ready = next_random(eg_random_state) % 100 < 32'(eg_percent);
     endcase
 
-    // Score the handshakes of that edge. They still complete on the first edge with rst_n low.
+    // Score the handshakes of that edge. They still complete on the first edge with rst_n low, and later ones
+    // before the fourth edge are discarded with the rest of the engine.
     if (monitor_on && !core_held()) begin
       watch_ingress();
       watch_egress();
@@ -611,7 +634,9 @@ module kitimat_rse_tb;
         model_core_reset();
         eg_held = 1'b0;
       end
-      if (core_low_edges == 8)
+      if (core_low_edges == 3)
+        finishing.delete();
+      if (core_low_edges == 8 && !pins_directed)
         monitor_on = 1'b1;
     end else begin
       if (core_low_edges > 0)
@@ -632,18 +657,41 @@ module kitimat_rse_tb;
     return core_low_edges == 0 && (cycle - core_release_cycle) <= RESTORE_CYCLES;
   endfunction
 
+  // The reset reaches the output registers at the third edge after rst_n falls, so in_ready, eg_valid and
+  // tile_done are judged from the fourth (Kitimat-RSE interface, Resets)
   function automatic void check_quiet();
-    if ((core_held() || core_restoring()) && in_ready)
-      fail_once("in_ready high while the core is in reset or restoring");
-    if (core_held() && (eg_valid || tile_done))
-      fail_once("eg_valid or tile_done high while the core is in reset");
-
-    // Allow pm_idle the reset synchronizer's delay
-    if (core_low_edges > 3 && !pm_idle)
-      fail_once("pm_idle low while the core is in reset");
+    if ((core_low_edges >= 3 || core_restoring()) && in_ready)
+      fail_once("in_ready high from the fourth edge of a core reset or while restoring");
+    if (core_low_edges >= 3 && (eg_valid || tile_done))
+      fail_once("eg_valid or tile_done high from the fourth edge of a core reset");
+    if (core_low_edges >= 3 && (pm_off_ack || !pm_idle))
+      fail_once("pm_off_ack high or pm_idle low from the fourth edge of a core reset");
     if (bist_active && (in_ready || eg_valid || tile_done))
       fail_once("in_ready, eg_valid or tile_done active while BIST runs");
   endfunction
+
+  // Every core-domain output is driven from a flip-flop, so it changes only at a rising edge of clk
+  always @(posedge clk)
+    last_rise = $realtime;
+
+  function automatic void check_edge(string name);
+    if (edge_watch && $realtime != last_rise)
+      fail_once($sformatf("%s changed between rising edges of clk", name),
+                $sformatf(": %0d ps after an edge", longint'(($realtime - last_rise) * 1000.0)));
+  endfunction
+
+  always @(in_ready)
+    check_edge("in_ready");
+  always @(eg_valid)
+    check_edge("eg_valid");
+  always @(eg_tile or eg_addr or eg_data)
+    check_edge("eg_tile, eg_addr or eg_data");
+  always @(tile_done or tile_done_id)
+    check_edge("tile_done or tile_done_id");
+  always @(pm_off_ack)
+    check_edge("pm_off_ack");
+  always @(pm_idle)
+    check_edge("pm_idle");
 
   function automatic void watch_ingress();
     if (in_valid && in_ready) begin
@@ -684,13 +732,37 @@ module kitimat_rse_tb;
 
   function automatic void watch_power();
     // Allow the pin register, the power controller and the in_ready register
-    if (pm_request_edges > 3 && in_ready)
+    if (pm_request_edges >= 3 && in_ready)
       fail_once("in_ready high after pm_off_req");
     if (pm_off_ack && (in_ready || eg_valid || tile_done))
       fail_once("in_ready, eg_valid or tile_done active with pm_off_ack high");
     if (!core_held() && !core_restoring() && pm_off_ack && !pm_ack_before && pm_request_edges == 0)
       fail_once("pm_off_ack rose without pm_off_req");
     pm_ack_before = pm_off_ack;
+  endfunction
+
+  // Only a tile whose last line left by the first edge of a core reset gets its tile_done
+  function automatic void watch_reset_done();
+    int late[$];
+    logic expected;
+    if (tile_done) begin
+      expected = 1'b0;
+      if (finishing.exists(int'(tile_done_id)))
+        expected = cycle == finishing[int'(tile_done_id)] + 2;
+      if (!expected)
+        fail_once("tile_done in a core reset for a tile whose last line left after the first edge",
+                  $sformatf(": tile %h", tile_done_id));
+      else
+        finishing.delete(int'(tile_done_id));
+    end
+    foreach (finishing[id])
+      if (cycle >= finishing[id] + 2)
+        late.push_back(id);
+    foreach (late[i]) begin
+      fail_once("no tile_done for a tile whose last line left by the first edge of a core reset",
+                $sformatf(": tile %h", 16'(late[i])));
+      finishing.delete(late[i]);
+    end
   endfunction
 
   function automatic void watch_done_latency();
@@ -2524,6 +2596,285 @@ module kitimat_rse_tb;
     check_status(1'b1, 1'b0, 1'b0);
   endtask
 
+  // Push a one-rank tile of one line and hold its line on the egress port with eg_ready low
+  task automatic hold_one_line(output descriptor_t desc, output logic [511:0] data);
+    int waited;
+    eg_mode = 0;
+    desc = make_descriptor(1, 1'b0, 1, 1, 1, 1, 1, 0, 0, 0);
+    desc.base = 10'(random_below(BUFFER_LINES));
+    push_expect(desc, PUSH_OK);
+    queue_tile(desc, 0, STYLE_PLAIN);
+    router_on = 1'b1;
+    waited = 0;
+    while (!eg_valid && waited < 500) begin
+      wait_cycles(1);
+      waited++;
+    end
+    router_on = 1'b0;
+    if (!eg_valid || !finished_lines.exists(line_key(desc.tile, 0))) begin
+      fail($sformatf("line of tile %h not offered on eg_* within 500 cycles", desc.tile));
+      data = '0;
+      return;
+    end
+    data = finished_lines[line_key(desc.tile, 0)];
+    if (eg_tile !== desc.tile || eg_addr !== desc.dest || eg_data !== data)
+      fail($sformatf("line on eg_* is tile %h addr %h, expected tile %h addr %h with the flit's data", eg_tile, eg_addr,
+                     desc.tile, desc.dest));
+  endtask
+
+  // Wait for in_ready after a core reset, then for STATUS to show the engine on
+  task automatic wait_restored(input string name);
+    int waited;
+    waited = 0;
+    while (!in_ready && waited < 1000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (!in_ready)
+      fail($sformatf("%s: in_ready did not rise within 1000 cycles of the end of the core reset", name));
+    wait_power_on();
+  endtask
+
+  // Core reset while the last line of a tile waits on the egress port. eg_ready rises just after edge target - 1
+  // and rst_n falls before edge 1, both at random points of their cycles, where edge n is the n-th rising edge of
+  // clk after rst_n falls. Target 4 leaves no delivery possible.
+  task automatic run_reset_egress();
+    localparam int TRIES = 24;
+    localparam int HOLD_EDGES = 20;
+    localparam int LAST_EDGE = 60;
+    descriptor_t desc;
+    logic [511:0] data;
+    int target;
+    int delivered;
+    int done_edge;
+    int release_edge;
+    int ready_edge;
+    int ready_ps;
+    int fall_ps;
+    int outcomes[5];
+
+    note("reset_egress: core reset while the last line of a one-rank tile waits on eg_*");
+    eg_mode = 1;
+    outcomes = '{0, 0, 0, 0, 0};
+    for (int attempt = 0; attempt < TRIES; attempt++) begin
+      target = attempt < TRIES / 2 ? 1 : (attempt % 4 == 0 ? 0 : attempt % 4 + 1);
+      hold_one_line(desc, data);
+      wait_cycles(5);
+
+      // Judge this reset at the pins alone, since rst_n may fall after the falling edge that counts reset edges
+      monitor_on = 1'b0;
+      pins_directed = 1'b1;
+      ready_ps = 1 + random_below(40);
+      fall_ps = ready_ps + 1 + random_below(int'(clk_period * 1000.0) - 90);
+      @(posedge clk);
+      fork
+        begin
+          #(target * clk_period + real'(ready_ps) / 1000.0);
+          eg_mode = 1;
+          eg_ready = 1'b1;
+        end
+        begin
+          #(clk_period + real'(fall_ps) / 1000.0);
+          engine_accepting = 1'b0;
+          rst_request = 1'b0;
+          rst_n = 1'b0;
+        end
+      join_none
+
+      // Sample every edge from edge 0, the last one before the fall
+      delivered = -1;
+      done_edge = -1;
+      release_edge = -1;
+      ready_edge = -1;
+      for (int edge_index = 0; edge_index <= LAST_EDGE; edge_index++) begin
+        @(posedge clk_probe);
+        if (eg_valid && eg_ready) begin
+          if (delivered >= 0)
+            fail_once("reset_egress: the line was delivered twice", $sformatf(", try %0d", attempt));
+          else if (eg_tile !== desc.tile || eg_addr !== desc.dest || eg_data !== data)
+            fail_once("reset_egress: the line delivered differs from the line that waited",
+                      $sformatf(", try %0d edge %0d", attempt, edge_index));
+          delivered = edge_index;
+        end
+        if (delivered < 0 && edge_index <= 3
+            && (!eg_valid || eg_tile !== desc.tile || eg_addr !== desc.dest || eg_data !== data))
+          fail_once("reset_egress: eg_* withdrawn or changed before the fourth edge after rst_n fell, line undelivered",
+                    $sformatf(": try %0d, eg_valid %b at edge %0d, rst_n falls %0d ps after edge 0", attempt, eg_valid,
+                              edge_index, fall_ps));
+        if (edge_index >= 4 && eg_valid)
+          fail_once("reset_egress: eg_valid high from the fourth edge after rst_n fell",
+                    $sformatf(": try %0d edge %0d", attempt, edge_index));
+        if (edge_index >= 4 && in_ready && (release_edge < 0 || edge_index < release_edge + 18))
+          fail_once("reset_egress: in_ready high from the fourth edge after rst_n fell, before the restore",
+                    $sformatf(": try %0d edge %0d", attempt, edge_index));
+        if (tile_done) begin
+          if (done_edge < 0)
+            done_edge = edge_index;
+          if (delivered < 0 || delivered > 1 || edge_index != delivered + 2 || tile_done_id !== desc.tile)
+            fail_once("reset_egress: tile_done for a tile whose last line was not delivered by edge 1",
+                      $sformatf(": try %0d, tile_done for %h at edge %0d, line delivered at edge %0d, %s", attempt,
+                                tile_done_id, edge_index, delivered,
+                                $sformatf("rst_n falls %0d ps after edge 0", fall_ps)));
+        end
+        if (in_ready && release_edge >= 0 && ready_edge < 0)
+          ready_edge = edge_index;
+
+        // Release rst_n between edges after holding it for the stated cycles
+        if (edge_index == HOLD_EDGES) begin
+          @(posedge clk);
+          #(real'(100 + random_below(int'(clk_period * 1000.0) - 250)) / 1000.0);
+          rst_request = 1'b1;
+          rst_n = 1'b1;
+          release_edge = edge_index + 1;
+        end
+      end
+      if (delivered >= 0 && delivered <= 1 && done_edge != delivered + 2)
+        fail_once("reset_egress: no tile_done in the second cycle after a delivery by edge 1",
+                  $sformatf(": try %0d, delivered at edge %0d, tile_done at edge %0d", attempt, delivered, done_edge));
+      if (delivered != (target <= 3 ? target : -1))
+        fail_once("reset_egress: the line was not delivered at the edge where eg_ready was first high",
+                  $sformatf(": try %0d, eg_ready from edge %0d, delivered at edge %0d", attempt, target, delivered));
+      outcomes[target]++;
+      note($sformatf("reset_egress: try %0d, rst_n falls %0d ps after edge 0, eg_ready up %0d ps after edge %0d, %s",
+                     attempt, fall_ps, ready_ps, target - 1,
+                     delivered >= 0 ? $sformatf("line delivered at edge %0d", delivered) : "line not delivered"));
+      note($sformatf("reset_egress: try %0d, %s, %s", attempt,
+                     done_edge >= 0 ? $sformatf("tile_done at edge %0d", done_edge) : "no tile_done",
+                     ready_edge >= 0 ? $sformatf("in_ready back at edge %0d", ready_edge) : "in_ready still low"));
+
+      // Hand the pins back once the engine is on again
+      wait_restored("reset_egress");
+      monitor_on = 1'b1;
+      pins_directed = 1'b0;
+      check_counters();
+    end
+    note($sformatf("reset_egress: deliveries targeted at edges 0 to 3 and none: %0d, %0d, %0d, %0d, %0d", outcomes[0],
+                   outcomes[1], outcomes[2], outcomes[3], outcomes[4]));
+    check_status(1'b1, 1'b0, 1'b0);
+  endtask
+
+  // Core reset that falls and rises between edges of clk, with a line waiting on eg_* and in_ready high
+  task automatic run_reset_edges();
+    descriptor_t desc;
+    logic [511:0] data;
+    int fall_ps;
+    int rise_ps;
+    int ready_low;
+    int valid_low;
+
+    note("reset_edges: rst_n falls and rises between edges of clk, every core-domain output watched");
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      hold_one_line(desc, data);
+      wait_cycles(5);
+      if (!in_ready)
+        fail("reset_edges: in_ready low before the core reset");
+
+      // Keep both changes before the falling edge, where the core-domain process counts reset edges
+      fall_ps = attempt == 0 ? 525 : 5 + random_below(int'(clk_period * 500.0) - 10);
+      rise_ps = attempt == 0 ? 525 : 5 + random_below(int'(clk_period * 500.0) - 10);
+      @(posedge clk);
+      #(real'(fall_ps) / 1000.0);
+      engine_accepting = 1'b0;
+      rst_request = 1'b0;
+      rst_n = 1'b0;
+      ready_low = -1;
+      valid_low = -1;
+      for (int edge_index = 1; edge_index <= 20; edge_index++) begin
+        @(posedge clk_probe);
+        if (!in_ready && ready_low < 0)
+          ready_low = edge_index;
+        if (!eg_valid && valid_low < 0)
+          valid_low = edge_index;
+      end
+      note($sformatf("reset_edges: rst_n falls %0d ps after an edge, in_ready low from edge %0d, eg_valid from %0d",
+                     fall_ps, ready_low, valid_low));
+      @(posedge clk);
+      #(real'(rise_ps) / 1000.0);
+      rst_request = 1'b1;
+      rst_n = 1'b1;
+      wait_restored("reset_edges");
+      check_counters();
+    end
+    check_status(1'b1, 1'b0, 1'b0);
+  endtask
+
+  // Power-off request k edges after a core reset ends, while the partitions are being restored
+  task automatic run_power_restore();
+    localparam int LAST_K = 23;
+    int request_edges;
+    int ack_edge;
+    int waited;
+    logic acked;
+    logic restored;
+    logic early;
+    string failing;
+
+    note("power_restore: pm_off_req rises 0 to 23 edges after rst_n, flits offered in every cycle");
+    eg_mode = 1;
+    released[int'(UNKNOWN_TILE)] = 1'b1;
+    source_enabled = '0;
+    source_enabled[JUNK_SOURCE] = 1'b1;
+    router_on = 1'b1;
+    failing = "";
+    for (int k = 0; k <= LAST_K; k++) begin
+      while (source_flits[JUNK_SOURCE].size() < 300)
+        queue_flit(JUNK_SOURCE, UNKNOWN_TILE, {random32(), random32()}, 1'b0);
+
+      // Hold rst_n low for 18 cycles. A request set at a rising edge reaches its pin at the next falling edge.
+      @(posedge clk);
+      engine_accepting = 1'b0;
+      rst_request = 1'b0;
+      repeat (18)
+        @(posedge clk);
+      rst_request = 1'b1;
+      repeat (k)
+        @(posedge clk);
+      pm_request = 1'b1;
+
+      // Count the edges that see pm_off_req high, and lower it once pm_off_ack is seen
+      request_edges = 0;
+      ack_edge = -1;
+      acked = 1'b0;
+      restored = 1'b0;
+      early = 1'b0;
+      waited = 0;
+      while (!restored && waited < 3000) begin
+        @(posedge clk_probe);
+        waited++;
+        if (pm_off_req)
+          request_edges++;
+        if (request_edges > 0 && pm_off_ack && !acked) begin
+          acked = 1'b1;
+          ack_edge = request_edges;
+        end
+        if (acked && !pm_off_ack)
+          restored = 1'b1;
+        if (request_edges >= 4 && !restored && in_ready) begin
+          early = 1'b1;
+          fail_once("power_restore: in_ready high from the fourth edge of pm_off_req until the partitions are restored",
+                    $sformatf(": k %0d, edge %0d of the request, pm_off_ack seen %b, in_valid %b", k, request_edges,
+                              acked, in_valid));
+        end
+        if (acked && pm_request)
+          pm_request = 1'b0;
+      end
+      if (early)
+        failing = {failing, $sformatf(" %0d", k)};
+      if (!restored)
+        fail($sformatf("power_restore: k %0d, pm_off_ack seen %b but not low again within 3000 cycles", k, acked));
+      wait_restored("power_restore");
+      note($sformatf("power_restore: k %0d, pm_off_ack seen at edge %0d of the request, restored after %0d edges", k,
+                     ack_edge, waited));
+      if (!restored)
+        break;
+    end
+    if (failing != "")
+      fail({"power_restore: in_ready was high before the restore for k =", failing});
+    router_on = 1'b0;
+    check_counters();
+    check_status(1'b1, 1'b0, 1'b0);
+  endtask
+
   // Test selection
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
@@ -2536,6 +2887,7 @@ module kitimat_rse_tb;
     endcase
     note($sformatf("test %s, seed %0d, clk %0.3f ns", test_name, seed, clk_period));
     start_up();
+    edge_watch = 1'b1;
 
     case (test_name)
       "workload": run_workload();
@@ -2547,6 +2899,9 @@ module kitimat_rse_tb;
       "reset_apb": run_reset_apb();
       "power": run_power();
       "jtag": run_jtag();
+      "reset_egress": run_reset_egress();
+      "reset_edges": run_reset_edges();
+      "power_restore": run_power_restore();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

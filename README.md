@@ -40,10 +40,12 @@ whole flow of both levels with the sign-off runs takes longer than one eight-hou
 
 ## RTL freeze
 
-The RTL is frozen at 2248478, the last commit that changed `rtl/`; the partition's route 11 and the top's runs 12 and
-14 were all synthesized from it. The first full pass's sign-off misses are in the layout (routing, clock tree, timing
-repair, power grid), and none of them calls for an RTL change. From here on an RTL change needs a reason from a report,
-a review finding or a failing test, named in its commit.
+The RTL was frozen at 2248478, from which the partition's routes 11 and 12 and the top's runs 12 to 18 were
+synthesized. One change has been made since, with its reason in its commit: `in_ready` and `eg_valid` are driven by their
+flops alone instead of being gated by the raw `rst_n` pin, and the ingress port stays shut when a power-off request is
+sampled as a restore ends. It touches only the top's ingress, egress, power controller and top module, so the partition's
+netlist is unchanged and the top needs a new layout. From here on an RTL change needs a reason from a report, a review
+finding or a failing test, named in its commit.
 
 ## Targets and results
 
