@@ -28,14 +28,14 @@ BANK_ORFS = $(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/$(BANK_SCRIPTS)/config.mk \
   WORK_HOME=$(BANK_FLOW) DONT_USE_CELLS="$(BANK_DONT_USE)"
 BANK_RESULTS := $(BANK_FLOW)/results/asap7/$(BANK)/base
 
-# Run one openroad stage: script, input database, output database
+# Run one openroad stage: script, input database, threads (NUM_CORES unless given)
 define bank_stage
 	@mkdir -p $(BANK_LOGS) $(BANK_REPORTS)
 	@echo "== $(BANK) $(notdir $(basename $(1)))"
 	@start=$$(date +%s); \
 	BANK_IN=$(2) BANK_OUT=$@.partial BANK_REPORTS=$(BANK_REPORTS) \
 	  LEVEL=$(BANK) STAGE_IN=$(2) STAGE_OUT=$@.partial STAGE_REPORTS=$(BANK_REPORTS) \
-	  $(OPENROAD_RUN) $(1) 2>&1 | tee $(BANK_LOGS)/$(notdir $(basename $@)).log; \
+	  $(OPENROAD) -exit -no_init -threads $(or $(3),$(NUM_CORES)) $(1) 2>&1 | tee $(BANK_LOGS)/$(notdir $(basename $@)).log; \
 	echo "$(notdir $@): $$(( $$(date +%s) - start )) s" | tee -a $(BANK_LOGS)/runtime.txt
 	@mv $@.partial $@
 endef
@@ -118,8 +118,11 @@ $(BANK_BUILD)/5_1_grt.odb: $(BANK_BUILD)/5_1_grt.inputs
 $(BANK_BUILD)/5_2_route.inputs: FORCE $(BANK_BUILD)/5_1_grt.odb flow/common/route_detail.tcl $(BANK_SETTINGS) $(BANK_SCRIPTS)/backend.tcl
 	$(call content_stamp,$(filter-out FORCE,$^))
 
+# Detailed routing runs on 14 threads, since nothing else of the partition's
+# flow runs beside it and the top waits for its views
+BANK_ROUTE_THREADS := 14
 $(BANK_BUILD)/5_2_route.odb: $(BANK_BUILD)/5_2_route.inputs
-	$(call bank_stage,flow/common/route_detail.tcl,$(BANK_BUILD)/5_1_grt.odb)
+	$(call bank_stage,flow/common/route_detail.tcl,$(BANK_BUILD)/5_1_grt.odb,$(BANK_ROUTE_THREADS))
 
 # Repair on extracted parasitics, with the changed nets routed again
 $(BANK_BUILD)/5_3_eco.inputs: FORCE $(BANK_BUILD)/5_2_route.odb flow/common/extract.tcl flow/common/eco.tcl $(BANK_SETTINGS) \
