@@ -98,7 +98,8 @@ Ports
      - shift
      - scan chains: 0 to 12 on ``clk``, 13 on ``pclk``, 14 on ``tck``, 15 + 8b + j is chain j of partition b
 
-Every output is driven from a flip-flop. Every input goes to a flip-flop before any logic that is wider than one gate.
+``clk`` runs at 800 MHz, and ``pclk`` and ``tck`` at or below 100 and 25 MHz. Every output is driven from a flip-flop.
+Every input goes to a flip-flop before any logic that is wider than one gate.
 
 Data formats
 ------------
@@ -163,7 +164,7 @@ Other bits must be written as 0 and are ignored.
 
 A flit of a queued tile with coordinates c0 to c3 belongs to buffer line ``(base + offset) mod 1024``, where
 ``offset = c0 x stride0 + c1 x stride1 + c2 x stride2 + c3 x stride3``. The line's bank is bits [1:0] of the buffer line. The
-finished line leaves with ``eg_addr = destination + offset``. The tile has ``count0 x count1 x count2 x count3`` lines, and it
+finished line leaves with ``eg_addr = (destination + offset) mod 2^58``. The tile has ``count0 x count1 x count2 x count3`` lines, and it
 is complete when each of them has received the rank count of contributions and has been delivered.
 
 The span of a descriptor is ``1 + sum over d of (count_d - 1) x stride_d`` lines.
@@ -171,9 +172,9 @@ The span of a descriptor is ``1 + sum over d of (count_d - 1) x stride_d`` lines
 Push checks
 ~~~~~~~~~~~
 
-A push is checked in the order below. During a core reset a push is rejected with code 8 at once, because the core
-cannot check it. Otherwise the first failing check rejects it with ``apb_slverr``, writes its code to
-PUSH_RESULT and has no other effect.
+A push is checked in the order below, and the first failing check rejects it. During a core reset a push is rejected with
+code 8 at once, because the core cannot check it. Every rejected push, code 8 included, completes with ``apb_slverr``,
+writes its code to PUSH_RESULT and has no other effect.
 
 .. list-table::
    :header-rows: 1
@@ -208,8 +209,8 @@ layout in which the dimensions nest in some order, which covers every permutatio
 APB registers
 -------------
 
-Offsets are in bytes. Every access is 32 bits wide. An access to an offset not listed completes with ``apb_slverr`` and
-reads 0.
+Offsets are in bytes. Every access is 32 bits wide. An access to an offset not listed, or not a multiple of 4, completes
+with ``apb_slverr`` and reads 0.
 
 .. list-table::
    :header-rows: 1
@@ -226,7 +227,9 @@ reads 0.
    * - 0x004
      - STATUS
      - RO
-     - [0] no tile queued, [1] power on, [2] power off, [3] BIST running, [14:8] queued entries (0 to 64)
+     - [0] no tile queued, [1] power on (the power sequence is idle), [2] power off (the partitions are off and their
+       restore has not begun), [3] BIST (MBIST_CTRL is 1, running or finished), [14:8] queued entries (0 to 64). Bits [1]
+       and [2] both read 0 while the engine drains, aborts or restores, and every other bit reads 0.
    * - 0x010 to 0x02C
      - DESC0 to DESC7
      - RW
@@ -235,7 +238,7 @@ reads 0.
    * - 0x030
      - PUSH
      - WO
-     - a write pushes DESC0 to DESC7 and completes when the core has answered; reads 0
+     - a write pushes DESC0 to DESC7 and completes when the core has answered; reads 0 without ``apb_slverr``
    * - 0x034
      - PUSH_RESULT
      - RO
@@ -257,8 +260,9 @@ reads 0.
      - RO
      - tiles completed
 
-The counters saturate at 0xFFFFFFFF and are cleared by a core reset. STATUS and the counters live in the core clock domain,
-so reading them takes wait states. While the core is in reset they read 0 with ``apb_slverr``. A write to a read-only
+The counters saturate at 0xFFFFFFFF and are cleared by a core reset. A dropped flit is counted within 8 cycles of its
+acceptance. STATUS and the counters live in the core clock domain, so reading them takes wait states. At the rated clocks
+a read of STATUS or a counter takes at most 6 wait states and a push at most 16. While the core is in reset they read 0 with ``apb_slverr``. A write to a read-only
 register completes with ``apb_slverr`` and has no effect. The holding registers keep their contents after a push, so you
 can push a similar descriptor by rewriting only the words that change.
 
@@ -267,7 +271,8 @@ Ingress
 
 ``in_ready`` is low while the core is in reset, from the fourth rising edge of ``clk`` at which ``pm_off_req`` is high until
 the partitions have been restored, while BIST runs, and while staging has too few free slots to take every flit that could still arrive before the next free count is
-seen. A flit is accepted in a cycle with ``in_valid`` and ``in_ready`` high. The port never stalls on the content of a flit.
+seen. A flit is accepted in a cycle with ``in_valid`` and ``in_ready`` high. A flit that has not been accepted may be
+withdrawn or changed. The port never stalls on the content of a flit.
 
 An accepted flit whose tile is not queued is dropped and counted in DROP_UNKNOWN. One whose tile is queued but whose
 coordinate d is not below count d is dropped and counted in DROP_RANGE. Every other flit is one contribution to its line.
@@ -289,7 +294,9 @@ Tile done
 
 A line counts as delivered in the cycle in which ``eg_valid`` and ``eg_ready`` are high. When a tile's last line
 is delivered, ``tile_done`` is high in the second cycle after that delivery, for one cycle, with ``tile_done_id`` set to the
-tile ID. DONE increments and the tile's entry is free from the same cycle. Two tiles never complete in the same cycle, because one line is delivered per cycle at most.
+tile ID. DONE increments and the tile's entry is free from the same cycle. A flit is looked up in the cycle after it is
+accepted, so one accepted in the cycle before ``tile_done`` finds the tile no longer queued. Two tiles never complete in
+the same cycle, because one line is delivered per cycle at most.
 
 Power sequence
 --------------
@@ -308,8 +315,15 @@ rail is good again, the power manager drops ``pm_off_req``. The engine runs the 
 16 cycles, releases the clamps, drops ``pm_off_ack`` and raises ``in_ready`` again. Tiles pushed while the partitions were off
 accept flits from then on.
 
-``pm_idle`` is high when no tile is queued. ``pm_off_req`` must stay high until ``pm_off_ack`` has risen, and low until
-``pm_off_ack`` has fallen.
+Counted from the first rising edge of ``clk`` at which ``pm_off_req`` is high, no new line reaches ``eg_*`` after the
+35th edge. ``pm_off_ack`` is high from the 38th edge when ``eg_ready`` stays high. Otherwise it is high by the 39th edge or
+by the fourth edge after the delivery of the line held on ``eg_*``, whichever is later. After ``pm_off_req`` falls,
+``pm_off_ack`` is low from the 24th rising edge and ``in_ready`` high from the 25th. After ``rst_n`` rises with
+``pm_off_req`` low, ``in_ready`` is high from the 26th rising edge.
+
+``pm_idle`` is high when no tile is queued. It rises two cycles after the ``tile_done`` or abort that leaves no tile
+queued, and falls before the push that queues a tile completes. ``pm_off_req`` must stay high until ``pm_off_ack`` has
+risen, and low until ``pm_off_ack`` has fallen.
 
 Resets
 ------
@@ -361,7 +375,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register (capture value 010
      - 32 bits, 0x15E01001
    * - 0x8
      - MBIST_CTRL
-     - 1 bit: 1 starts BIST of all 28 macros, 0 ends it
+     - 1 bit, captures its current value: 1 starts BIST of all 28 macros, 0 ends it
    * - 0x9
      - MBIST_STATUS
      - 10 bits, read only: [0] top done, [1] top fail, [2+2b] partition b done, [3+2b] partition b fail
@@ -400,7 +414,7 @@ Where requests meet
      - rejected with code 8
    * - a flit for a tile whose push has not yet completed at the APB port
      - may be dropped as unknown; the tile accepts every flit offered after its push has completed
-   * - a flit for a tile after its ``tile_done``
+   * - a flit for a tile accepted from the cycle before its ``tile_done`` on
      - dropped as unknown
    * - the last line of a tile and a new push
      - the push may take the entry in the cycle after ``tile_done``
