@@ -144,6 +144,14 @@ flat-timing-bad: flat-netlists
 	@echo "== output budget beyond the clock period, expected to fail on setup slack"
 	-@$(FLAT_BAD_RUN) flat-run-timing-flat-func-slow FLAT_NO_SPEF=1 FLAT_TOP_SDC_func=tests/cases/flat_func_late_output.sdc
 	$(call flat_expect_failure,timing-flat-func-slow,FAIL setup slack)
+	@echo "== partitions-off constraints without tck, expected to fail on the TAP registers"
+	-@$(FLAT_BAD_RUN) flat-run-none-flat-off-slow FLAT_NO_SPEF=1 FLAT_TOP_SDC_off=tests/cases/flat_off_no_tck.sdc
+	$(call flat_expect_failure,none-flat-off-slow,FAIL unclocked registers)
+	@grep '^stopped clocks: [1-9]' $(FLAT_BAD)/none-flat-off-slow/run.log || \
+	  { echo "ERROR: none-flat-off-slow did not count the registers behind closed clock gates"; exit 1; }
+	@echo "== partitions-off constraints with tck tied low, expected to fail on its constant clock pins"
+	-@$(FLAT_BAD_RUN) flat-run-none-flat-off-slow FLAT_NO_SPEF=1 FLAT_TOP_SDC_off=tests/cases/flat_off_tck_tied.sdc
+	$(call flat_expect_failure,none-flat-off-slow,FAIL constant clocks)
 	@echo "flat timing failed on every bad input as expected"
 
 clock-report-bad: flat-netlists

@@ -181,6 +181,61 @@ proc partition_exception {command words} {
   return $applied
 }
 
+# Find the closed clock gate in front of a register clock pin
+# The search goes back through buffers and inverters only. A clock gate counts
+# when the mode holds both its enable (ENA) and its test enable (SE) at 0. The
+# answer is the gate, or an empty name and the reason it is not one.
+proc closed_gate {pin} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$pin net]
+    if {$net eq "NULL"} {
+      return [list "" "[get_full_name $pin] has no net"]
+    }
+    set drivers [sta::net_driver_pins $net]
+    if {[llength $drivers] != 1} {
+      return [list "" "[llength $drivers] drivers on [get_full_name $net]"]
+    }
+    set driver [lindex $drivers 0]
+    if {[$driver is_top_level_port]} {
+      return [list "" "driven by the port [get_full_name $driver]"]
+    }
+    set inst [$driver instance]
+    set cell [get_property $inst ref_name]
+    if {[get_property $inst is_clock_gate]} {
+      foreach name {ENA SE} {
+        set enable [$inst find_pin $name]
+        if {$enable eq "NULL"} {
+          return [list "" "clock gate [get_full_name $inst] ($cell) has no $name pin"]
+        }
+        set value [sta::pin_sim_logic_value $enable]
+        if {$value ne "0"} {
+          return [list "" "clock gate [get_full_name $inst] has $name at '$value'"]
+        }
+      }
+      return [list [get_full_name $inst] ""]
+    }
+    if {![get_property $inst is_buffer] && ![get_property $inst is_inverter]} {
+      return [list "" "driven by [get_full_name $driver] ($cell)"]
+    }
+
+    # Step back to the input of the buffer or inverter
+    set inputs {}
+    set pins [$inst pin_iterator]
+    while {[$pins has_next]} {
+      set other [$pins next]
+      if {![$other is_pwr_gnd] && [sta::pin_direction $other] eq "input"} {
+        lappend inputs $other
+      }
+    }
+    $pins finish
+    if {[llength $inputs] != 1} {
+      return [list "" "[get_full_name $inst] ($cell) has [llength $inputs] inputs"]
+    }
+    set pin [lindex $inputs 0]
+  }
+  return [list "" "more than $depth buffers and inverters before [get_full_name $pin]"]
+}
+
 # Write the verdict and leave
 # A run without parasitics exits with 2, so that it never reads as a pass.
 proc finish {} {
@@ -409,16 +464,130 @@ if {[catch {
 
   # Look for unclocked registers and unconstrained endpoints
   step "$run: check_setup"
-  set text [captured {
-    check_setup -verbose -no_clock -unconstrained_endpoints
-  }]
-  set counts [regexp -all -inline {There are (\d+) [^.\n]+} $text]
-  foreach {line count} $counts {
-    fail "check_setup: $line"
+  set unclocked {}
+  set unconstrained {}
+  foreach finding [sta::check_timing_cmd 0 0 0 1 1 0 0] {
+    set message [lindex $finding 0]
+    set names [lrange $finding 1 end]
+    if {![regexp {^Warning: There (?:is|are) (\d+) (unclocked|unconstrained) } $message -> count kind]
+        || $count != [llength $names]} {
+      fail "check_setup: cannot read '$message'"
+      continue
+    }
+    if {$kind eq "unclocked"} {
+      lappend unclocked {*}$names
+    } else {
+      lappend unconstrained {*}$names
+    }
   }
-  if {[llength $counts]} {
-    foreach line [lrange [lsearch -all -inline -regexp [split $text \n] {^\s+\S}] 0 9] {
+
+  # Add register clock pins held at a constant
+  # check_setup leaves these out, and a closed clock gate shows up this way.
+  set clock_pins [all_registers -clock_pins]
+  if {![llength $clock_pins]} {
+    fail "check_setup: no register clock pins found"
+  }
+  foreach pin $clock_pins {
+    set value [sta::pin_sim_logic_value $pin]
+    if {$value ni {0 1 X}} {
+      fail "check_setup: logic value '$value' of [get_full_name $pin] not understood"
+    } elseif {$value ne "X" && ![llength [get_property $pin clocks]]} {
+      lappend unclocked [get_full_name $pin]
+    }
+  }
+
+  # Sort the unclocked registers
+  # A register behind a clock gate that the mode holds closed gets no clock
+  # edge at all and counts as stopped. Any other unclocked register fails, and
+  # those held at a constant fail on a line of their own.
+  set stopped {}
+  set gates {}
+  set others {}
+  set held {}
+  foreach name [lsort -unique $unclocked] {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      lappend others "$name: not found"
+      continue
+    }
+    lassign [closed_gate $pin] gate reason
+    if {$gate ne ""} {
+      dict set stopped [get_full_name [$pin instance]] $gate
+      dict incr gates $gate
+    } elseif {[sta::pin_sim_logic_value $pin] eq "X"} {
+      lappend others "$name: $reason"
+    } else {
+      lappend held "$name: $reason"
+    }
+  }
+
+  # Sort the unconstrained endpoints
+  # An endpoint on a stopped register is stopped as well, and so is one whose
+  # every startpoint is a stopped register, since nothing is launched towards
+  # it in this mode (the crossbar's read registers behind the issue registers).
+  set own_ends {}
+  set fed_ends {}
+  set open_ends {}
+  foreach name $unconstrained {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || [$pin is_top_level_port]} {
+      lappend open_ends $name
+      continue
+    }
+    if {[dict exists $stopped [get_full_name [$pin instance]]]} {
+      lappend own_ends $name
+      continue
+    }
+    set starts [get_fanin -to $pin -flat -startpoints_only -trace_arcs enabled]
+    set fed [expr {[llength $starts] > 0}]
+    foreach start $starts {
+      if {[$start is_top_level_port] || ![dict exists $stopped [get_full_name [$start instance]]]} {
+        set fed 0
+        break
+      }
+    }
+    if {$fed} {
+      lappend fed_ends $name
+    } else {
+      lappend open_ends $name
+    }
+  }
+
+  # Report the stopped registers and their gates
+  # The examples are the gates in front of the most registers.
+  set examples {}
+  foreach {gate count} [lrange [lsort -stride 2 -index 1 -integer -decreasing $gates] 0 7] {
+    lappend examples $gate
+  }
+  puts $figures [join [list stopped [dict size $stopped] [dict size $gates] [llength $own_ends] [llength $fed_ends] \
+    [join $examples ,]] \t]
+  if {[dict size $stopped]} {
+    puts "stopped clocks: [dict size $stopped] registers behind [dict size $gates] clock gates held closed, for example\
+      [join [lmap gate $examples {format "%s (%d)" $gate [dict get $gates $gate]}] {, }]"
+    puts "stopped clocks: [llength $own_ends] unconstrained endpoints on these registers and [llength $fed_ends]\
+      launched only from them"
+    foreach name [lrange [concat $own_ends $fed_ends] 0 4] {
+      puts "    $name"
+    }
+  } else {
+    puts "stopped clocks: none"
+  }
+  if {[llength $others]} {
+    fail "unclocked registers: [llength $others] not behind a closed clock gate"
+    foreach line [lrange $others 0 9] {
       puts "    $line"
+    }
+  }
+  if {[llength $held]} {
+    fail "constant clocks: [llength $held] register clock pins held by no closed clock gate"
+    foreach line [lrange $held 0 9] {
+      puts "    $line"
+    }
+  }
+  if {[llength $open_ends]} {
+    fail "check_setup: [llength $open_ends] unconstrained endpoints"
+    foreach name [lrange $open_ends 0 9] {
+      puts "    $name"
     }
   }
 
