@@ -228,6 +228,9 @@ Other records
      - cell counts at LANES = 2 and 4
    * - `function checks 1 <function_checks_1.rst>`_, `2 <function_checks_2.rst>`_, `3 <function_checks_3.rst>`_
      - bench, coverage and mutant runs, and the reasons for each survivor
+   * - `function checks 4 <function_checks_4.rst>`_
+     - the core reset port repair's three runs, failing on the RTL before it and passing after, and the measured
+       interface figures
    * - `kitimat_rse clock tree 1 <kitimat_rse_cts_1.rst>`_
      - trial trees of the top and the partition clock trunk; scratch runs 7 to 9 (chains by clock group, spread
        placement) with their global-route probes, and run 10 on the routed partition's views with its global route
