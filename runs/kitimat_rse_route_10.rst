@@ -1,0 +1,84 @@
+kitimat_rse routing 10
+======================
+
+Run 19 is the first layout of the RTL with the core reset port repair (8f7a39c), and route 13 the partition beside it.
+This machine had no earlier build, so both levels were built from an empty build folder by the flow's own targets
+(``make bank-gds``, ``make top-place``, ``make top-route``) in the project's checkout, with 8 threads a stage except
+the detailed routing of both levels (14 threads). The partition's RTL did not change, and route 13 is the partition's
+flow run again; its detailed routing moved from 8 to 14 threads at 01bb2ea. The top's stage inputs are those of
+8f7a39c and later commits, which changed no flow script.
+
+Partition, route 13
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route 12
+     - route 13
+   * - markers after detailed iterations
+     - 11,522 / 1,461 / 1,001 / 52 / 1 / 1 / 0
+     - 11,856 / 1,524 / 984 / 56 / 1 / 1 / 0
+   * - detailed routing
+     - 8,577 s on 8 threads, loaded
+     - 5,644 s on 14 threads (a CI run of 29 minutes beside it)
+   * - ECO stage on extracted parasitics
+     - setup +59.0 ps, hold +3.7 ps, nothing repaired
+     - setup +48.8 ps, hold +2.8 ps, no slew or capacitance miss, nothing repaired
+   * - mean insertion at the flops (views)
+     - 239 ps at SS, 160 ps at FF (route 11)
+     - 241.3 ps at SS, 161.7 ps at FF
+   * - sign-off
+     - SIGNOFF PASS, 29 checks, +44.2 / +3.7 ps
+     - SIGNOFF PASS, 29 checks, +34.6 / +2.8 ps
+
+Stage times (``build/rse_bank/logs/runtime.txt``): synthesis 149 s, floorplan 15 s, scan swap 1 s, power grid 42 s,
+global placement 148 s, scan stitch 2 s, legalization 48 s, tree 145 s, global route 1,060 s, detailed route 5,644 s,
+ECO 70 s, finishing 100 s.
+
+``signoff run -j 6 signoff/rse_bank.toml --out build/signoff_whole/rse_bank`` (1,298 s, beside the top's tree and
+global route) ended::
+
+   PASS  slack        36 of 36 items passed   (+34.6 ps setup, line_ready to u_fifo.hold; +2.8 ps hold)
+   PASS  clocks       10 of 10 items passed   (port registers within 28.0 ps of the mean at SS; slew 44.6 ps)
+   PASS  electrical   13 of 13 items passed   (worst slew 299.1 ps against 320 ps)
+   PASS  routing      6 of 6 items passed     (0 of 36,206 nets open, 0 shorts)
+   PASS  ir           2 of 2 items passed     (0.31% and 0.37% against 0.4%)
+   PASS  power        3 of 3 items passed     (40.71 mW, workload, SS)
+   PASS  drc, lvs, gatesim (22 of 22), bench (14 of 14), coverage, mutants
+   SIGNOFF PASS rse_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The router's result is again not repeated marker for marker, and hold in the partition is 0.9 ps thinner than on
+route 12. Flat timing has found hold inside a partition 4 to 6 ps worse than alone on earlier runs, so the flat check
+on this data is the one to read.
+
+.. image:: ../doc/images/rse_bank_routed_route13.png
+   :width: 250
+   :alt: rse_bank route 13, routed and filled
+
+Route 13 routed and filled (``scripts/layout_picture.py`` on ``6_final.def``).
+
+Top, run 19
+-----------
+
+Stage times (``build/kitimat_rse/logs/runtime.txt``): synthesis 201 s, floorplan 20 s, scan swap 4 s, power grid
+303 s, global placement 248 s, scan stitch 5 s, legalization 618 s, tree 831 s, global route 2,786 s.
+
+The placed top (ideal clocks, ``reports/3_timing.rpt``) read -16.2 ps setup on the core reset's fanout to the pool's
+``queued`` registers and +7.8 ps hold. The tree stage balanced the partition pins to route 13's views as on run 18::
+
+   partition[0].u_clock_gate.u_icg: lead off its insertion by 14.2 ps at SS and -13.9 ps at FF
+   partition[1].u_clock_gate.u_icg: lead off its insertion by 14.5 ps at SS and -13.8 ps at FF
+   partition[2].u_clock_gate.u_icg: lead off its insertion by 7.5 ps at SS and -15.6 ps at FF
+   partition[3].u_clock_gate.u_icg: lead off its insertion by 7.7 ps at SS and -15.4 ps at FF
+   worst slack max 5.86, worst slack min 3.95 (2,048 hold buffers)
+
+Global routing ended with no overflow, and after its repair (1,148 slew buffers in 702 nets, 4 setup buffers, 204
+hold buffers) read +20.3 ps setup and +3.4 ps hold on global-route estimates (run 18: +19.28 and +6.83 ps).
+
+Detailed routing on 14 threads wrote its checkpoint after iteration 2 (4,372 s, ``logs/5_2_route_checkpoint.log``)::
+
+   iteration 0   24,167 markers
+   iteration 1    3,781 markers
+   iteration 2    2,190 markers   (run 18: 2,213 at its checkpoint, 4,427 s)

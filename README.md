@@ -12,31 +12,25 @@ eight 128x64 staging and four 64x64 descriptor register files in the top.
 The bank partition routed and filled (110 x 189 um, route 11), with its line memories flush with the west and east edges
 and its port band, holding the egress line buffer and its read logic, along the north edge.
 
-**The design is not signed off.** Both levels pass their sign-off runs on the built data, but `make signoff` has not
-run whole from a clean checkout, and the project's flat timing fails in the off mode. The partition: route 12, built
-again from an empty build folder at 80811f7, reaches GDS with no routing marker, +59.0 ps setup and +3.7 ps hold on
-extracted parasitics, and its whole sign-off run ends in SIGNOFF PASS with 29 checks
-([rse_bank routing 3](runs/rse_bank_route_3.rst)), again in `make signoff` at 7175ae1 (920 s). The top: run 18
-(cfb25f3 to detailed routing; third ECO 67bb5af, marker repair 9bff474, threshold-voltage swaps 7175ae1) is routed
-clean, and its whole sign-off run at 14eb774 ends in SIGNOFF PASS with 29 checks (5,279 s on 12 jobs,
-[kitimat_rse routing 9](runs/kitimat_rse_route_9.rst)): slack at every mode and corner (+0.62 ps setup at SS, on a
-register-file path whose view is typical only; +3.6 ps hold at FF), port skew within 60.6 ps of the mean at SS (limit
-62.5 ps), no slew miss (worst 319.9 ps against 320 ps), drc with no judged marker on its 334 windows, lvs, routing,
-ir (1.61% on VDD_AO, 1.07% on VDD_SW, 1.83% on VSS, against 2%), levels and gatesim (18 of 18). The margins are thin.
-The swap stage that closed the last misses changes no wire: after the marker repair it takes cells to their fastest
-threshold-voltage flavour, at the drivers of slew misses, at the clock gates in front of late port registers (and the
-leaf buffers that feed those whose registers are over the limit) and along failing setup paths
-([kitimat_rse routing 9](runs/kitimat_rse_route_9.rst); [routing 8](runs/kitimat_rse_route_8.rst) for the ECO and the
-marker repair). `make signoff` at 7175ae1 on the built data (8,515 s) passed every step but flat timing (off mode's
-204 unconstrained endpoints, below) and the top's run, which then failed only on its two pending rows with nothing left
-under them; the rows were removed and the top run again. Runs 12 and 14 before run 18 ended with 24,719 and 7,065
-markers ([kitimat_rse routing 4](runs/kitimat_rse_route_4.rst)); run 16 found the cause in the gated trees of the
-staging slots and the descriptor pool ([kitimat_rse routing 5](runs/kitimat_rse_route_5.rst)), and runs 17 and 18
-clone each clock gate beside its flops' clusters and feed the partition pins by a trunk balanced at both corners
-([kitimat_rse routing 6](runs/kitimat_rse_route_6.rst), [routing 7](runs/kitimat_rse_route_7.rst)). The project's own
-clock report on this data puts the partitions' flops within 30 ps of the top's at SS and FF (design review S7 closed).
-A `make signoff` from a clean checkout was started at 7175ae1 and stopped in the partition's detailed routing: the
-whole flow of both levels with the sign-off runs takes longer than one eight-hour session on this machine.
+**The design is not signed off.** The RTL changed at 8f7a39c (the core reset ports: `in_ready` and `eg_valid` now
+come from their flops alone, and a power-off request sampled as a restore ends keeps `in_ready` low), so the top needs
+a new layout, run 19, and its sign-off. Both levels are being built again from an empty build folder
+([kitimat_rse routing 10](runs/kitimat_rse_route_10.rst)). The partition, route 13, reaches GDS with no routing marker
+and its whole sign-off run ends in SIGNOFF PASS with 29 checks (+34.6 ps setup, +2.8 ps hold, 1,298 s on 6 jobs).
+The top, run 19, was placed, clocked on route 13's views and routed globally with no overflow (+20.3 ps setup and
++3.4 ps hold on global-route estimates), and its detailed routing wrote its checkpoint after iteration 2 with 2,190 markers (run 18: 2,213). Its ECO, marker repair, threshold-voltage swaps,
+finishing stage and sign-off have not run yet, so no sign-off figure of the present RTL's top exists.
+
+The last top that passed its whole sign-off run is run 18, built from the RTL before 8f7a39c: SIGNOFF PASS with 29
+checks at 14eb774 ([kitimat_rse routing 9](runs/kitimat_rse_route_9.rst)), with thin margins (+0.62 ps setup, +3.6 ps
+hold, port skew 60.6 ps against 62.5 ps, worst slew 319.9 ps against 320 ps). Runs 12 and 14 before it ended with
+24,719 and 7,065 markers ([kitimat_rse routing 4](runs/kitimat_rse_route_4.rst)); run 16 found the cause in the gated
+trees of the staging slots and the descriptor pool ([kitimat_rse routing 5](runs/kitimat_rse_route_5.rst)), and runs
+17 and 18 clone each clock gate beside its flops' clusters and feed the partition pins by a trunk balanced at both
+corners ([kitimat_rse routing 6](runs/kitimat_rse_route_6.rst), [routing 7](runs/kitimat_rse_route_7.rst),
+[routing 8](runs/kitimat_rse_route_8.rst)). `make signoff` has not run whole from a clean checkout: the flows of both
+levels and the sign-off runs take longer than one eight-hour session on this machine, so the build is carried from one
+session to the next by the stages' content stamps.
 
 ## RTL freeze
 
@@ -55,12 +49,12 @@ finding or a failing test, named in its commit.
 | sustained rate, 64 ranks on one line | 1000 | 1000 | bench `test=same_line` |
 | core clock, partition | 1.25 ns at SS, placed WNS no worse than -62 ps | WNS +165 ps, TNS 0, hold +9.6 ps (ideal clocks) | [rse_bank placement 1](runs/rse_bank_place_1.rst) (612de89) |
 | core clock, top | as above | WNS +15.4 ps, TNS 0, hold +11.4 ps (ideal clocks) | [top placement 2](runs/kitimat_rse_place_2.rst), run 4 (8ebed51) |
-| core clock, partition after the tree | 1.25 ns at SS and FF | WNS +60.2 ps, TNS 0, hold +4.1 ps extracted; sign-off slack passes (+45.9 / +4.1 ps) | [rse_bank routing 2](runs/rse_bank_route_2.rst), route 11 (6ac0bae) |
-| partition routing | no overflow before detailed routing, no DRC markers | 0 overflow after 3 iterations at a 0.35 derating; 0 markers after 5 detailed iterations; sign-off routing and drc pass (drc on a draw of 46 of 228 windows) | [rse_bank routing 2](runs/rse_bank_route_2.rst), route 11 (6ac0bae) |
-| top routing | no overflow before detailed routing, no DRC markers | run 18: 0 overflow, 0 markers after detailed routing; the third ECO's session left 251, and the marker repair in a new session 0; sign-off routing (0 opens, 0 shorts) and drc pass; run 14: 7,065 markers after the ECO; run 12: 24,719 | [kitimat_rse routing 8](runs/kitimat_rse_route_8.rst), run 18 (cfb25f3, ECO 67bb5af, repair 9bff474); [routing 4](runs/kitimat_rse_route_4.rst), run 14 (5b79a18) |
-| top sign-off | SIGNOFF PASS | run 18 (third ECO, marker repair, threshold-voltage swaps), whole run at 14eb774: SIGNOFF PASS, 29 checks (setup +0.62 ps, hold +3.6 ps, port skew 60.6 ps at SS against 62.5 ps, worst slew 319.9 ps against 320 ps, drc with no judged marker, ir 1.83%); at 9bff474 before the swaps: 25 checks, slack, clocks and electrical open; run 14: 22 checks | [kitimat_rse routing 9](runs/kitimat_rse_route_9.rst), run 18 (14eb774); [routing 8](runs/kitimat_rse_route_8.rst), run 18 (9bff474); [routing 4](runs/kitimat_rse_route_4.rst), run 14 |
+| core clock, partition after the tree | 1.25 ns at SS and FF | route 13: WNS +48.8 ps, TNS 0, hold +2.8 ps extracted; sign-off slack passes (+34.6 / +2.8 ps); route 11: +60.2 / +4.1 ps | [kitimat_rse routing 10](runs/kitimat_rse_route_10.rst), route 13 (01bb2ea); [rse_bank routing 2](runs/rse_bank_route_2.rst), route 11 |
+| partition routing | no overflow before detailed routing, no DRC markers | route 13: 0 markers after 7 detailed iterations, sign-off routing and drc pass; route 11: 0 overflow after 3 iterations at a 0.35 derating | [kitimat_rse routing 10](runs/kitimat_rse_route_10.rst), route 13; [rse_bank routing 2](runs/rse_bank_route_2.rst), route 11 (6ac0bae) |
+| top routing | no overflow before detailed routing, no DRC markers | run 19: 0 overflow, 2,190 markers at the detailed router's checkpoint (iteration 2), not finished; run 18: 0 overflow, 0 markers after detailed routing; the third ECO's session left 251, and the marker repair in a new session 0; sign-off routing (0 opens, 0 shorts) and drc pass; run 14: 7,065 markers after the ECO; run 12: 24,719 | [kitimat_rse routing 8](runs/kitimat_rse_route_8.rst), run 18 (cfb25f3, ECO 67bb5af, repair 9bff474); [routing 4](runs/kitimat_rse_route_4.rst), run 14 (5b79a18) |
+| top sign-off | SIGNOFF PASS | run 19 (the present RTL): not run yet; run 18 (third ECO, marker repair, threshold-voltage swaps), whole run at 14eb774: SIGNOFF PASS, 29 checks (setup +0.62 ps, hold +3.6 ps, port skew 60.6 ps at SS against 62.5 ps, worst slew 319.9 ps against 320 ps, drc with no judged marker, ir 1.83%); at 9bff474 before the swaps: 25 checks, slack, clocks and electrical open; run 14: 22 checks | [kitimat_rse routing 9](runs/kitimat_rse_route_9.rst), run 18 (14eb774); [routing 8](runs/kitimat_rse_route_8.rst), run 18 (9bff474); [routing 4](runs/kitimat_rse_route_4.rst), run 14 |
 | hold after the tree, top | no misses | run 18: +6.83 ps with 4,954 hold cells in the database, setup +19.28 ps; run 17: -17.65 ps with 7,239; run 16: +7.31 ps with 6,098 (the repair's last-pass line had said 1,671, and the earlier runs' figures were taken from that line too) | [kitimat_rse routing 6](runs/kitimat_rse_route_6.rst), run 18 (cfb25f3) |
-| partition clock insertion | 255 ps at SS (budget derived again in the specification; 200 ps planned) | 239 ps at SS, 160 ps at FF (mean at the flops, extracted); sign-off's clock arrival 259 ps at SS on route 12 | views of route 11 (`build/kitimat_rse/views/*.insertion`); [rse_bank routing 3](runs/rse_bank_route_3.rst) |
+| partition clock insertion | 255 ps at SS (budget derived again in the specification; 200 ps planned) | route 13: 241.3 ps at SS, 161.7 ps at FF (mean at the flops, extracted); route 11: 239 and 160 ps | views of route 13 (`build/kitimat_rse/views/*.insertion`), [kitimat_rse routing 10](runs/kitimat_rse_route_10.rst) |
 | partition pins ahead of the top's flops | by the partition's insertion, within 30 ps | routed run 18 (third ECO, marker repair), `make clock-report`: -23.9 to +0.1 ps at SS, +4.4 to +26.0 ps at FF; run 18's tree on placement estimates, nominal: +15.3 to +18.2 ps at SS, -13.8 to -10.6 ps at FF | [kitimat_rse routing 8](runs/kitimat_rse_route_8.rst); [routing 6](runs/kitimat_rse_route_6.rst) |
 | partition utilization | 52% to 54% routed | 52.33% (route 12, sign-off) | [rse_bank routing 3](runs/rse_bank_route_3.rst) |
 | die aspect | about 1.4:1 | 485 x 335 um, 1.45:1 | [top placement 1](runs/kitimat_rse_place_1.rst) |
@@ -70,9 +64,9 @@ finding or a failing test, named in its commit.
 | cells of the top's own | about 16,000 (estimate) | 50,841 at synthesis at dee7207 (46,891 without buffers and ties) | [top placement 1](runs/kitimat_rse_place_1.rst) |
 | scan chains | at most 1,000 flops, within 10% | partition 8 x 728 or 729; top 13 x 958 or 959 on clk, 271 on pclk, 80 on tck; ordered clock group by clock group | route 8; top run 8 |
 | gate simulation, partition netlists in the top's RTL | every bench test, random and all-ones initial values | 16 of 16 (8 tests, among them `jtag` with BIST, on the synthesized and the final route 11 netlists, seeds 1 to 3 and all ones) | [rse_bank routing 2](runs/rse_bank_route_2.rst), route 11 sign-off |
-| mutants | 26 of 30 and 14 of 20 | top 29/30 and 18/20, partition 29/30 and 20/20 | CI from a fresh clone at d89587a with an empty HOME (12 minutes) |
-| bench, all runs | under 15 s of simulation | 14.9 to 17.3 s, machine loaded | [function checks 3](runs/function_checks_3.rst) |
-| coverage | 90% of lines and branches | top 96.3% and 95.1%, partition 98.4% and 98.4% | CI from a fresh clone at d89587a |
+| mutants | 26 of 30 and 14 of 20 | top 29/30 and 18/20, partition 29/30 and 20/20 | CI from a fresh clone at e2635f3 with an empty HOME ([function checks 4](runs/function_checks_4.rst)) |
+| bench, all runs | under 40 s of simulation together (sign-off's guidance; 15 s in the project's earlier budget) | about 25 s for the 12 runs | [function checks 4](runs/function_checks_4.rst) |
+| coverage | 90% of lines and branches | top 96.35% and 95.12%, partition 98.41% and 98.41% | CI from a fresh clone at e2635f3 |
 
 The partition's timing is taken with its clocks ideal. The top's timing uses the partition's view with a trial clock tree
 (265 to 387 ps of insertion at SS) and the top's own clocks ideal. The SRAM views are typical-only, with a 10% derate, so
@@ -164,10 +158,14 @@ Icarus Verilog, Verilator 5, KLayout with its Python module (`$PYTHON_EXE`) and 
 
 ## Open items
 
-- `make signoff` has not run whole from a clean checkout. A clone at 7175ae1 with no build folder placed the top and
-  routed the partition globally in 37 minutes and was stopped about 2.5 hours into the partition's detailed routing (8,577 s
-  in the working build); the top's tree waits for that routing. Both levels' flows and sign-off runs together need
-  more than one session ([kitimat_rse routing 9](runs/kitimat_rse_route_9.rst)).
+- The present RTL (8f7a39c) has no signed-off top. Run 19 is its layout, built from an empty build folder in the
+  project's checkout; it has reached the stage that [kitimat_rse routing 10](runs/kitimat_rse_route_10.rst) records, and
+  its ECO, marker repair, threshold-voltage swaps, finishing stage, the project's own checks and both sign-off runs
+  remain. Route 13 of the partition is signed off (SIGNOFF PASS, 29 checks).
+- `make signoff` has not run whole from a clean checkout. Both levels' flows and sign-off runs together need more than
+  one eight-hour session (route 13 and run 19 to global route took 5 hours with the partition's detailed routing on
+  14 threads), so the build is carried over between sessions by the content stamps. A clone at another path does not
+  reuse a build folder, because the synthesis stamps and netlists name the RTL by absolute path.
 - The top's SIGNOFF PASS (run 18 at 14eb774) holds with thin margins: port skew 60.6 ps at SS against 62.5 ps, slew
   319.9 ps against 320 ps, setup +0.62 ps (a register-file path, whose view is typical only, so an estimate) and
   hold +3.6 ps at FF. The port skew rests on threshold-voltage swaps of 9 egress gate clones and 4 leaf buffers; a
@@ -178,6 +176,8 @@ Icarus Verilog, Verilator 5, KLayout with its Python module (`$PYTHON_EXE`) and 
   marker repair 1,595 s (one incremental pass of 22 minutes to read the markers); the top's whole sign-off 3,915 s
   on 12 jobs and the partition's 1,265 s on 6; at 7175ae1 the threshold-voltage stage 267 s, the finishing stage 362 s,
   and `make signoff` on the built data 8,515 s (flat timing 857 s, the partition's run 920 s, the top's 5,312 s).
+  Route 13 and run 19 (this machine, no earlier build): the partition's detailed routing 5,644 s on 14 threads and its
+  sign-off 1,298 s on 6 jobs; the top's tree 831 s and global route 2,786 s on 8 threads.
 - The ECO's routing on a routed database: the third ECO (449 cells added, 908 nets touched) stopped once on DRT-1231
   and started again, and its session ended with 251 markers unchanged from iteration 5 to 16; a new router session
   read 10 markers on the same database and cleared them in one step. The markers that one session reports are not
@@ -189,7 +189,8 @@ Icarus Verilog, Verilator 5, KLayout with its Python module (`$PYTHON_EXE`) and 
 - The project's own checks on run 18's final data at 7175ae1 (`make signoff`): clock report, clamp, layout, UPF and
   scan-input checks and the scan, power-off and reset simulations pass; flat timing passes setup and hold in every
   mode and corner (top +0.6 ps setup, boundary +0.4 ps hold at the fast corner) and fails on the off mode's 204
-  unconstrained endpoints (below) ([kitimat_rse routing 9](runs/kitimat_rse_route_9.rst)). The finishing stage's
+  unconstrained endpoints, which the check has counted as stopped since 275a1ae (below)
+  ([kitimat_rse routing 9](runs/kitimat_rse_route_9.rst)). The finishing stage's
   netlist keeps tap, filler and decap cells, so the cross-level checks read netlists written without them.
 - During a core reset the APB side's capture registers in the core take pclk data every cycle, which can go metastable
   while APB writes. Everything that reads them is held by the core reset, and they are loaded again at the next request,
@@ -200,14 +201,17 @@ Icarus Verilog, Verilator 5, KLayout with its Python module (`$PYTHON_EXE`) and 
 - The top's own logic is three times its estimate: 50,765 cells at synthesis against 16,000. The sign-off size check passes
   with 46,800 cells without buffers and ties against its ceiling of 48,000 (1.5 times the `cells` setting), and the
   partition's with 27,875 against 72,000 (`signoff run --only size` at 9a69459).
-- The off mode leaves 204 registers unconstrained in OpenSTA (the clamped `hold` stops the schedulers' issue clock
-  gates); the sign-off run's constrained check passes in that mode, while flat timing counts them.
+- In the off mode the clamped `hold` keeps the schedulers' issue clock gates closed, so 116 registers get no clock.
+  Flat timing now proves each of them to sit behind a gate whose enable and test enable the mode holds at 0, and counts
+  them and the 204 endpoints that only they launch to as stopped (275a1ae). On run 19's placed data the off mode has no
+  other unclocked register and no unconstrained endpoint; on final data the check has not run since.
 - The partition is 25% above its estimate with LANES = 4. LANES = 2 would come nearer but halves the rate.
 - Four mutants survive at 47760fc, and the same four at 24d5184 and d89587a (one in the partition, three in the top). Two
   are equivalent to the design and two act only on inputs that the interface forbids, so no test within the interface
   can catch them ([function checks 3](runs/function_checks_3.rst)). Run 12's sign-off run names the same three in the top.
-- The bench's eight runs took 14.9 to 17.3 s of simulation with the machine loaded (load average 10 to 15), against 15 s.
-  With `test=reset_apb` added the nine runs took 12.3 s (`signoff run --only bench`, at f455763).
+- The bench's twelve runs take about 25 s of simulation together (`signoff run --only bench` on the repaired RTL,
+  [function checks 4](runs/function_checks_4.rst)), over the project's earlier budget of 15 s and under sign-off's
+  guidance of 40 s.
 - Design review S9 is open and S7 and S10 closed: on run 18's tree the partition pins lead by their insertion with +15
   to +18 ps of error at SS and -11 to -14 ps at FF (nominal, placement estimates), and on the routed run 18 with its
   third ECO the project's clock report puts the partitions' flops within 30 ps of the top's at both corners (-23.9 to
