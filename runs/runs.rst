@@ -215,6 +215,24 @@ counts from detailed routing.
      - 0
      - 0 (no wire changed after the marker repair)
      - 485 x 335 um
+   * - `kitimat_rse routing 10, route 13 of the partition <kitimat_rse_route_10.rst>`_
+     - 1a51367 (to global route), 01bb2ea (detailed routing on 14 threads)
+     - routed, ECO, GDS, whole sign-off: SIGNOFF PASS
+     - +48.8 (extracted, ECO stage; sign-off +34.6)
+     - 0
+     - +2.8
+     - 0 (global route)
+     - 0 after 7 detailed iterations
+     - 110.4 x 189 um
+   * - `kitimat_rse routing 10, run 19 <kitimat_rse_route_10.rst>`_
+     - 8f7a39c (repaired RTL; flow scripts unchanged since 1a51367)
+     - global route, repair; detailed routing to its checkpoint
+     - +20.3 (global route)
+     - 0 (global route)
+     - +3.4 (global route)
+     - 0
+     - 2,190 at the checkpoint (iteration 2)
+     - 485 x 335 um
 
 Other records
 -------------
@@ -255,6 +273,9 @@ Other records
      - run 18's threshold-voltage swaps at the egress gate clones and a slew-miss register, ``make signoff`` on the
        built data, the top's first SIGNOFF PASS, and a clean-checkout ``make signoff`` stopped in the partition's
        detailed routing
+   * - `kitimat_rse routing 10 <kitimat_rse_route_10.rst>`_
+     - route 13 of the partition and run 19 of the top on the repaired RTL, built from an empty build folder, and the
+       partition's whole sign-off
    * - `kitimat_rse routing 8 <kitimat_rse_route_8.rst>`_
      - run 18's third ECO with slew repeaters, the marker repair in a new router session, the partition's and the
        top's whole sign-off runs, the project's own checks on that final data, and the threshold-voltage swap stage's
