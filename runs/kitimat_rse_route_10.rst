@@ -82,3 +82,14 @@ Detailed routing on 14 threads wrote its checkpoint after iteration 2 (4,372 s, 
    iteration 0   24,167 markers
    iteration 1    3,781 markers
    iteration 2    2,190 markers   (run 18: 2,213 at its checkpoint, 4,427 s)
+
+The second session read the checkpoint and routed to the end (4,045 s, ``logs/5_2_route.log``), 8,417 s in all
+against run 18's 8,254 s::
+
+   iterations 0 to 2 (incremental on the checkpoint)   2,038 markers each
+   iterations 3 to 8                                    129 / 64 / 53 / 49 / 49 / 0
+   antennas: 0 net and 0 pin violations
+   detailed routing: 0 markers left
+
+Not run yet on run 19: the ECO on extracted parasitics with route 13's views, the marker repair, the
+threshold-voltage swaps, the finishing stage, GDS, the project's own checks and the top's sign-off run.

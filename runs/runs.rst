@@ -226,12 +226,12 @@ counts from detailed routing.
      - 110.4 x 189 um
    * - `kitimat_rse routing 10, run 19 <kitimat_rse_route_10.rst>`_
      - 8f7a39c (repaired RTL; flow scripts unchanged since 1a51367)
-     - global route, repair; detailed routing to its checkpoint
+     - global route, repair; detailed routing
      - +20.3 (global route)
      - 0 (global route)
      - +3.4 (global route)
      - 0
-     - 2,190 at the checkpoint (iteration 2)
+     - 0 after 9 iterations (2,190 at the checkpoint after iteration 2)
      - 485 x 335 um
 
 Other records

@@ -18,7 +18,8 @@ a new layout, run 19, and its sign-off. Both levels are being built again from a
 ([kitimat_rse routing 10](runs/kitimat_rse_route_10.rst)). The partition, route 13, reaches GDS with no routing marker
 and its whole sign-off run ends in SIGNOFF PASS with 29 checks (+34.6 ps setup, +2.8 ps hold, 1,298 s on 6 jobs).
 The top, run 19, was placed, clocked on route 13's views and routed globally with no overflow (+20.3 ps setup and
-+3.4 ps hold on global-route estimates), and its detailed routing wrote its checkpoint after iteration 2 with 2,190 markers (run 18: 2,213). Its ECO, marker repair, threshold-voltage swaps,
++3.4 ps hold on global-route estimates), and routed in detail with no marker left (8,417 s on 14 threads, in two
+router sessions around its checkpoint). Its ECO, marker repair, threshold-voltage swaps,
 finishing stage and sign-off have not run yet, so no sign-off figure of the present RTL's top exists.
 
 The last top that passed its whole sign-off run is run 18, built from the RTL before 8f7a39c: SIGNOFF PASS with 29
@@ -51,7 +52,7 @@ finding or a failing test, named in its commit.
 | core clock, top | as above | WNS +15.4 ps, TNS 0, hold +11.4 ps (ideal clocks) | [top placement 2](runs/kitimat_rse_place_2.rst), run 4 (8ebed51) |
 | core clock, partition after the tree | 1.25 ns at SS and FF | route 13: WNS +48.8 ps, TNS 0, hold +2.8 ps extracted; sign-off slack passes (+34.6 / +2.8 ps); route 11: +60.2 / +4.1 ps | [kitimat_rse routing 10](runs/kitimat_rse_route_10.rst), route 13 (01bb2ea); [rse_bank routing 2](runs/rse_bank_route_2.rst), route 11 |
 | partition routing | no overflow before detailed routing, no DRC markers | route 13: 0 markers after 7 detailed iterations, sign-off routing and drc pass; route 11: 0 overflow after 3 iterations at a 0.35 derating | [kitimat_rse routing 10](runs/kitimat_rse_route_10.rst), route 13; [rse_bank routing 2](runs/rse_bank_route_2.rst), route 11 (6ac0bae) |
-| top routing | no overflow before detailed routing, no DRC markers | run 19: 0 overflow, 2,190 markers at the detailed router's checkpoint (iteration 2), not finished; run 18: 0 overflow, 0 markers after detailed routing; the third ECO's session left 251, and the marker repair in a new session 0; sign-off routing (0 opens, 0 shorts) and drc pass; run 14: 7,065 markers after the ECO; run 12: 24,719 | [kitimat_rse routing 8](runs/kitimat_rse_route_8.rst), run 18 (cfb25f3, ECO 67bb5af, repair 9bff474); [routing 4](runs/kitimat_rse_route_4.rst), run 14 (5b79a18) |
+| top routing | no overflow before detailed routing, no DRC markers | run 19: 0 overflow, 0 markers after detailed routing (ECO not run yet); run 18: 0 overflow, 0 markers after detailed routing; the third ECO's session left 251, and the marker repair in a new session 0; sign-off routing (0 opens, 0 shorts) and drc pass; run 14: 7,065 markers after the ECO; run 12: 24,719 | [kitimat_rse routing 8](runs/kitimat_rse_route_8.rst), run 18 (cfb25f3, ECO 67bb5af, repair 9bff474); [routing 4](runs/kitimat_rse_route_4.rst), run 14 (5b79a18) |
 | top sign-off | SIGNOFF PASS | run 19 (the present RTL): not run yet; run 18 (third ECO, marker repair, threshold-voltage swaps), whole run at 14eb774: SIGNOFF PASS, 29 checks (setup +0.62 ps, hold +3.6 ps, port skew 60.6 ps at SS against 62.5 ps, worst slew 319.9 ps against 320 ps, drc with no judged marker, ir 1.83%); at 9bff474 before the swaps: 25 checks, slack, clocks and electrical open; run 14: 22 checks | [kitimat_rse routing 9](runs/kitimat_rse_route_9.rst), run 18 (14eb774); [routing 8](runs/kitimat_rse_route_8.rst), run 18 (9bff474); [routing 4](runs/kitimat_rse_route_4.rst), run 14 |
 | hold after the tree, top | no misses | run 18: +6.83 ps with 4,954 hold cells in the database, setup +19.28 ps; run 17: -17.65 ps with 7,239; run 16: +7.31 ps with 6,098 (the repair's last-pass line had said 1,671, and the earlier runs' figures were taken from that line too) | [kitimat_rse routing 6](runs/kitimat_rse_route_6.rst), run 18 (cfb25f3) |
 | partition clock insertion | 255 ps at SS (budget derived again in the specification; 200 ps planned) | route 13: 241.3 ps at SS, 161.7 ps at FF (mean at the flops, extracted); route 11: 239 and 160 ps | views of route 13 (`build/kitimat_rse/views/*.insertion`), [kitimat_rse routing 10](runs/kitimat_rse_route_10.rst) |
