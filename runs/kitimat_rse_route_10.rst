@@ -91,5 +91,52 @@ against run 18's 8,254 s::
    antennas: 0 net and 0 pin violations
    detailed routing: 0 markers left
 
-Not run yet on run 19: the ECO on extracted parasitics with route 13's views, the marker repair, the
-threshold-voltage swaps, the finishing stage, GDS, the project's own checks and the top's sign-off run.
+ECO, marker repair, threshold-voltage swaps and finishing
+--------------------------------------------------------
+
+``make top-gds`` at 03701c0 (2026-12-25 16:23 UTC, 14 threads for the ECO and the repair, 8 for the rest) took run 19
+from ``5_2_route.odb`` through the flow's last four stages with no script changed since run 18. Stage times
+(``logs/runtime.txt``): ECO 7,521 s, marker repair 1,559 s, threshold-voltage swaps 173 s, finishing 247 s.
+
+The ECO read the extracted routing with route 13's slow and fast views (``reports/5_3_eco.rpt``,
+``logs/5_3_eco.log``)::
+
+   before: setup -38.8 hold -13.1 slew 168 capacitance 0
+   level edits: 87 cells                     (87 slew repeaters of flow/kitimat_rse/eco_edits.tcl: 168 slew misses to 0)
+   repair_design: no net left to repair
+   setup: 23 endpoints, 12 cells resized (5 up, 7 to another threshold voltage), 2 pin swaps, then +2.95 ps
+   hold: 481 endpoints from -13.1 ps, 209 hold buffers, then +10.0 ps on the repair's estimate
+   touched nets: 1,216
+
+Its clock report (``reports/5_3_eco_clock.rpt``) puts the latest partition clock pin 258.9 ps ahead of the mean of the
+top's registers on the extraction (737.3 ps against 478.4 ps), 17.6 ps more than route 13's insertion of 241.3 ps; no
+clock net was over its slew limit, so the edits left the tree as the tree stage built it.
+
+Its detailed routing stopped once on DRT-1231 (``u_sched1.window[4].stored[14]$_DFF_P_/D`` without an access point, a
+net that the ECO had not touched), in the third iteration, as run 18's third ECO did. The stage took the wires off that
+cell's nets and routed again: 4,815 / 492 / 371 / 231 markers in the first four iterations, then 230 from the eleventh
+to the seventeenth, and no antenna violation. The 230 markers (89 shorts, 62 end-of-line keep-outs, 46 metal spacings,
+28 cut spacings, 5 others) went to the repair stage, whose new router session read 14 of them in its first,
+incremental step and cleared those in one rip-up step (``reports/5_4_repair.rpt``)::
+
+   markers left by the ECO: 230
+   markers read by the first, incremental step: 14
+   markers after 1 steps that rip up around markers: 0
+
+The threshold-voltage stage (``reports/5_5_vt.rpt``) swapped 32 cells: 3 for slew (``AO22x2`` drivers at up to
+361.4 ps), 14 egress clock gates and clones to SLVT, which brought the port registers from 64.5 ps to 60.8 ps of their
+mean (its own walk, 1,252 registers, against sign-off's 62.5 ps scaled to 66.9 ps in that session), and 15 cells on two
+setup paths (to ``scan_out[43]`` and to ``u_staging.u_stage5.u_macro/waddr_in[5]``)::
+
+   before: setup -13.53 hold 4.66 slew 3
+   after:  setup 2.98 hold 4.66 slew 0
+
+The finishing stage's report (``reports/6_final_timing.rpt``, slow and fast corners in one session, the stage's own
+SPEF files) reads +0.75 ps setup and +4.66 ps hold, with no negative slack in total.
+
+.. image:: ../doc/images/kitimat_rse_routed_run19.png
+   :width: 600
+   :alt: kitimat_rse routed, run 19
+
+Run 19 routed and filled (``scripts/layout_picture.py`` on ``6_final.def``, with OUTLINE, M1, M7 to M9, V7 and V8
+hidden): the top's logic strip in the north and the four partitions below it.
