@@ -140,3 +140,84 @@ SPEF files) reads +0.75 ps setup and +4.66 ps hold, with no negative slack in to
 
 Run 19 routed and filled (``scripts/layout_picture.py`` on ``6_final.def``, with OUTLINE, M1, M7 to M9, V7 and V8
 hidden): the top's logic strip in the north and the four partitions below it.
+
+Own checks on run 19's final data
+---------------------------------
+
+The project's own checks of ``make signoff`` ran at 03701c0 (clean tree) on run 19's and route 13's final databases,
+netlists, SPEF files and scan chain lists, with the variables that ``make signoff`` passes (``SIGNOFF_FINAL_DATA`` in
+``flow/signoff.mk``), one after another through ``scripts/run_steps.sh``, beside the top's first sign-off run below::
+
+   step                 verdict   seconds
+   flat-timing          PASS         1029
+   clock-report         PASS          440
+   clamp-check          PASS           14
+   layout-check         PASS            7
+   upf-check            PASS           28
+   scan-input-check     PASS           15
+   sim-scan             PASS          550
+   sim-power-off        PASS          279
+   sim-reset            PASS          125
+   total                PASS         2487
+
+Flat timing (``build/flat/flat_timing.txt``) passes all ten runs, the off mode included, which failed on run 18's final
+data::
+
+   mode  corner class       setup WNS   hold WNS   (ps, worst of the class)
+   func  slow   partition      +188.8      +20.4
+   func  slow   boundary        +17.0      +71.9
+   func  slow   top             +11.6      +21.1
+   func  fast   partition      +645.0       +2.2
+   func  fast   boundary       +226.3       +0.3
+   func  fast   top            +250.2       +4.7
+   off   slow / fast            no violating endpoint; 116 registers behind 19 clock gates held closed counted as
+                                stopped, with the 74 endpoints on them and the 130 launched only from them
+
+Hold inside the partition copies at the fast corner is +2.2 to +2.6 ps flat against +2.8 ps alone (0.2 to 0.6 ps
+worse), and the boundary's hold at the fast corner is +0.3 ps, the thinnest figure of the run. The clock report
+(``build/flat/clock_report.txt``) puts the partition clock pins within 30 ps of the top's flops at both corners:
+offsets of -8.5 to -1.8 ps at SS and +15.7 to +23.8 ps at FF (run 18: -23.9 to +0.1 and +4.4 to +26.0 ps).
+
+The top's sign-off
+------------------
+
+A first whole run at 03701c0, beside the own checks above, was stopped by hand after 45 minutes, with the drc and
+routing checks still running, so that the run of record would write run 19's figures into ``runs/signoff.csv``
+(``--record``), which held run 18's. Every check that had ended by then had passed (slack, clocks, electrical, lvs and
+ir among them); it gave no verdict. Its figures were not compared with the file, and those of the run below lie within
+the record's tolerance of run 18's (cell area 12,866 against 12,889 um2, power 261.0 against 260.7 mW, wire length
+1.775e6 against 1.791e6 um).
+
+``signoff run -j 13 signoff/kitimat_rse.toml --out build/signoff_whole/kitimat_rse --record`` at 2b2afb0 (clean tree;
+route 13's whole run in ``build/signoff_whole/rse_bank`` beside it), 3,881 s wall on 13 jobs, ended::
+
+   PASS  lock, size, placement, design, structure, bench (17 of 17), equiv, crossings, coverage, grid,
+         gatesim (24 of 24), parasitics, electrical (19 of 19), slack (54 of 54), corners, mutants, power, macros,
+         lvs, ir, exceptions, clocks (33 of 33), constrained, sdc, routing, rtl, drc, levels, goals
+   N/A   frozen, antenna, rebuilt, faults, record (15 figures were written to runs/signoff.csv, not compared)
+   figures: synth_cells=50846 cell_area_um2=12866 wire_length_um=1.7746e+06 power_mw=261 period_ns=1.25
+            setup_slack_ns=0.011628 hold_slack_ns=0.00466 timed_endpoints=90326
+   SIGNOFF PASS kitimat_rse: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its items at the margins (``report.json``)::
+
+   setup/func/SS         +11.6 ps   u_control.u_core_reset.rst_out_n to u_egress.beat[2].skid_entry[1].u_skid_gate.u_icg_clone_13/ENA
+   hold/func/FF          +4.66 ps   u_ingress.write_data[26] to u_staging.u_stage0.u_macro/wdata_in[26]
+   output_setup/func/SS  +15.4 ps   u_bank3/scan_out[5] to scan_out[44]
+   port_skew/func/SS/clk  56.1 ps   (at most 62.5) u_ingress.write_data[498] at 632.3 ps, mean 688.3 ps
+   port_skew/func/TT/clk  43.1 ps,  port_skew/func/FF/clk 41.7 ps
+   slew/func/SS          0 pins over; worst _44930_/C 319.9 ps (at most 320)
+   drop/VDD_AO 1.61%, drop/VDD_SW 1.07%, drop/VSS 1.83% (at most 2%)
+   power                 261 mW on test=workload, mode func, SS
+   routing               0 of 74,871 signal nets open
+   drc                   258 rules on 334 of the die's 1,666 windows, no judged marker; GDS and database agree
+
+With route 13's SIGNOFF PASS (above), both levels of the present RTL pass their whole sign-off runs, and the project's
+own checks pass on the same final data. Against run 18, setup gained 11.0 ps, hold 1.1 ps and port skew 4.5 ps of
+margin; the worst slew is again 0.1 ps inside its limit, on another pin. ``runs/signoff.csv`` now holds run 19's
+figures for the top; its partition rows come from an earlier run of the partition, and route 13's run compared its
+own figures with them and passed.
+
+This is not ``make signoff`` from a clean checkout: the build folder was carried over from the session before by its
+content stamps, and the own checks and the top's run were started by hand with the variables and commands that
+``make signoff`` uses.

@@ -225,13 +225,13 @@ counts from detailed routing.
      - 0 after 7 detailed iterations
      - 110.4 x 189 um
    * - `kitimat_rse routing 10, run 19 <kitimat_rse_route_10.rst>`_
-     - 8f7a39c (repaired RTL; flow scripts unchanged since 1a51367)
-     - global route, repair; detailed routing
-     - +20.3 (global route)
-     - 0 (global route)
-     - +3.4 (global route)
+     - 8f7a39c (repaired RTL; flow scripts unchanged since 1a51367), stages after detailed routing at 03701c0
+     - routed, ECO, marker repair, threshold-voltage swaps, GDS, own checks, whole sign-off: SIGNOFF PASS
+     - +11.6 (sign-off; finishing stage +0.75)
      - 0
-     - 0 after 9 iterations (2,190 at the checkpoint after iteration 2)
+     - +4.66 (sign-off; finishing stage +4.66)
+     - 0 (global route)
+     - 0 after the marker repair (230 after the ECO)
      - 485 x 335 um
 
 Other records
@@ -274,8 +274,8 @@ Other records
        built data, the top's first SIGNOFF PASS, and a clean-checkout ``make signoff`` stopped in the partition's
        detailed routing
    * - `kitimat_rse routing 10 <kitimat_rse_route_10.rst>`_
-     - route 13 of the partition and run 19 of the top on the repaired RTL, built from an empty build folder, and the
-       partition's whole sign-off
+     - route 13 of the partition and run 19 of the top on the repaired RTL, built from an empty build folder, both
+       levels' whole sign-off runs (SIGNOFF PASS) and the project's own checks on that final data
    * - `kitimat_rse routing 8 <kitimat_rse_route_8.rst>`_
      - run 18's third ECO with slew repeaters, the marker repair in a new router session, the partition's and the
        top's whole sign-off runs, the project's own checks on that final data, and the threshold-voltage swap stage's

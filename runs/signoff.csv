@@ -1,19 +1,19 @@
 name,figure,value
 kitimat_rse,bench_flits_per_kcycle,1000
 kitimat_rse,bench_same_line_flits_per_kcycle,1000
-kitimat_rse,cell_area_um2,12889
+kitimat_rse,cell_area_um2,12865.7
 kitimat_rse,core_area_um2,162369
 kitimat_rse,die_area_um2,162475
-kitimat_rse,excepted_endpoints,1756
+kitimat_rse,excepted_endpoints,1744
 kitimat_rse,exceptions,26
-kitimat_rse,hold_slack_ns,0.003575
+kitimat_rse,hold_slack_ns,0.00466
 kitimat_rse,max_delays_ns,3.75
 kitimat_rse,period_ns,1.25
-kitimat_rse,power_mw,260.727
-kitimat_rse,setup_slack_ns,0.000617
-kitimat_rse,synth_cells,50811
-kitimat_rse,timed_endpoints,90247
-kitimat_rse,wire_length_um,1.79105e+06
+kitimat_rse,power_mw,261.003
+kitimat_rse,setup_slack_ns,0.011628
+kitimat_rse,synth_cells,50846
+kitimat_rse,timed_endpoints,90326
+kitimat_rse,wire_length_um,1.77457e+06
 rse_bank,bench_flits_per_kcycle,1000
 rse_bank,bench_same_line_flits_per_kcycle,1000
 rse_bank,cell_area_um2,5204.52
