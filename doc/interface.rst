@@ -316,10 +316,12 @@ rail is good again, the power manager drops ``pm_off_req``. The engine runs the 
 accept flits from then on.
 
 Counted from the first rising edge of ``clk`` at which ``pm_off_req`` is high, no new line reaches ``eg_*`` after the
-35th edge. ``pm_off_ack`` is high from the 38th edge when ``eg_ready`` stays high. Otherwise it is high by the 39th edge or
-by the fourth edge after the delivery of the line held on ``eg_*``, whichever is later. After ``pm_off_req`` falls,
-``pm_off_ack`` is low from the 24th rising edge and ``in_ready`` high from the 25th. After ``rst_n`` rises with
-``pm_off_req`` low, ``in_ready`` is high from the 26th rising edge.
+35th edge. ``pm_off_ack`` is high from the 38th edge when ``eg_ready`` stays high. Otherwise it is high by the 39th edge
+or by the fourth edge after the delivery of the line held on ``eg_*``, whichever is later. A request first seen at the
+first or second rising edge after ``rst_n`` rises meets the end of the reset (Resets): ``pm_off_ack`` is high from the
+fourth edge after ``rst_n`` rises. One first seen from the 3rd to the 23rd edge after ``rst_n`` rises is counted from
+the 24th. After ``pm_off_req`` falls, ``pm_off_ack`` is low from the 24th rising edge and ``in_ready`` high from the
+25th. After ``rst_n`` rises with ``pm_off_req`` low, ``in_ready`` is high from the 26th rising edge.
 
 ``pm_idle`` is high when no tile is queued. It rises two cycles after the ``tile_done`` or abort that leaves no tile
 queued, and falls before the push that queues a tile completes. ``pm_off_req`` must stay high until ``pm_off_ack`` has

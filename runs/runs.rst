@@ -249,6 +249,8 @@ Other records
    * - `function checks 4 <function_checks_4.rst>`_
      - the core reset port repair's three runs, failing on the RTL before it and passing after, and the measured
        interface figures
+   * - `function checks 5 <function_checks_5.rst>`_
+     - the power-off acknowledge for a request raised in the restore after a core reset, checked by ``power_restore``
    * - `kitimat_rse clock tree 1 <kitimat_rse_cts_1.rst>`_
      - trial trees of the top and the partition clock trunk; scratch runs 7 to 9 (chains by clock group, spread
        placement) with their global-route probes, and run 10 on the routed partition's views with its global route

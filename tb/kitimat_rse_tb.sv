@@ -2798,18 +2798,23 @@ module kitimat_rse_tb;
     check_status(1'b1, 1'b0, 1'b0);
   endtask
 
-  // Power-off request k edges after a core reset ends, while the partitions are being restored
+  // Power-off request first seen at edge k + 1 after a core reset ends (edge 1 is the first rising edge of clk with
+  // rst_n high), while the partitions are being restored. Interface specification, Power sequence: a request first
+  // seen at edge 1 or 2 meets the end of the reset, so pm_off_ack is high from edge 4; one first seen at edges 3 to 23
+  // is counted from edge 24, so pm_off_ack is high from edge 61; a later one gives pm_off_ack from the 38th edge of the
+  // request, eg_ready being high throughout.
   task automatic run_power_restore();
-    localparam int LAST_K = 23;
+    localparam int LAST_K = 26;
     int request_edges;
     int ack_edge;
+    int want_edge;
     int waited;
     logic acked;
     logic restored;
     logic early;
     string failing;
 
-    note("power_restore: pm_off_req rises 0 to 23 edges after rst_n, flits offered in every cycle");
+    note("power_restore: pm_off_req first seen at edges 1 to 27 after rst_n rises, flits offered in every cycle");
     eg_mode = 1;
     released[int'(UNKNOWN_TILE)] = 1'b1;
     source_enabled = '0;
@@ -2865,6 +2870,16 @@ module kitimat_rse_tb;
       wait_restored("power_restore");
       note($sformatf("power_restore: k %0d, pm_off_ack seen at edge %0d of the request, restored after %0d edges", k,
                      ack_edge, waited));
+      // Edge e after rst_n rises is edge e - k of the request
+      if (k + 1 <= 2)
+        want_edge = 4 - k;
+      else if (k + 1 <= 23)
+        want_edge = 61 - k;
+      else
+        want_edge = 38;
+      if (acked && ack_edge != want_edge)
+        fail($sformatf("power_restore: k %0d, pm_off_ack high from edge %0d of the request, %0d expected", k, ack_edge,
+                       want_edge));
       if (!restored)
         break;
     end
