@@ -38,3 +38,10 @@ wall): lock, design, bench (17 of 17 items), coverage and mutants passed. The 12
 ``power_restore`` 0.96 s of it. Coverage is 96.35% of lines and 95.12% of branches, mutants 29 of 30 and 18 of 20 in the
 control logic, with the three survivors that function checks 3 explains. The layout and its sign-off are not affected, since
 only the testbench changed.
+
+The top's whole sign-off was run again on run 19's final data at ea39a48, the commit that holds this testbench:
+``signoff run -j 12 signoff/kitimat_rse.toml --out build/signoff_whole/kitimat_rse --record`` gave SIGNOFF PASS with 29
+checks in 63 min 41 s (drc the last, at 3,804 s), beside route 13's report of the partition for the levels check. Its
+figures are those of the run at 2b2afb0 (kitimat_rse routing 10): setup +11.6 ps, hold +4.66 ps, port skew 56.1 ps at SS,
+IR drop 1.83%, 261.0 mW, drc 0 judged markers, 0 router violations. The 15 figures that ``--record`` writes left
+runs/signoff.csv unchanged. Here the bench took 22.5 s of simulation.

@@ -17,7 +17,7 @@ and its port band, holding the egress line buffer and its read logic, along the 
 `in_ready` low), and both levels were built again from an empty build folder
 ([kitimat_rse routing 10](runs/kitimat_rse_route_10.rst)). The partition, route 13, ends its whole sign-off run in
 SIGNOFF PASS with 29 checks (+34.6 ps setup, +2.8 ps hold). The top, run 19, ends its whole sign-off run in SIGNOFF PASS
-with 29 checks at 2b2afb0 (setup +11.6 ps, hold +4.66 ps, port skew 56.1 ps at SS against 62.5 ps, worst slew
+with 29 checks at 2b2afb0, and again at ea39a48 on the present testbench (setup +11.6 ps, hold +4.66 ps, port skew 56.1 ps at SS against 62.5 ps, worst slew
 319.9 ps against 320 ps, IR drop up to 1.83%, 261.0 mW on the workload), and the project's own checks all pass on its
 final data, flat timing across both levels in every mode included. The margins are thin (see Open items).
 `make signoff` has not run whole from a clean checkout: the flows of both levels and the sign-off runs take longer than
@@ -52,7 +52,7 @@ finding or a failing test, named in its commit.
 | core clock, partition after the tree | 1.25 ns at SS and FF | route 13: WNS +48.8 ps, TNS 0, hold +2.8 ps extracted; sign-off slack passes (+34.6 / +2.8 ps); route 11: +60.2 / +4.1 ps | [kitimat_rse routing 10](runs/kitimat_rse_route_10.rst), route 13 (01bb2ea); [rse_bank routing 2](runs/rse_bank_route_2.rst), route 11 |
 | partition routing | no overflow before detailed routing, no DRC markers | route 13: 0 markers after 7 detailed iterations, sign-off routing and drc pass; route 11: 0 overflow after 3 iterations at a 0.35 derating | [kitimat_rse routing 10](runs/kitimat_rse_route_10.rst), route 13; [rse_bank routing 2](runs/rse_bank_route_2.rst), route 11 (6ac0bae) |
 | top routing | no overflow before detailed routing, no DRC markers | run 19: 0 overflow, 0 markers after detailed routing; the ECO's session left 230, and the marker repair in a new session 0; sign-off routing (0 opens, 0 shorts) and drc pass; run 18: 0 overflow, 0 markers after detailed routing; the third ECO's session left 251, and the marker repair in a new session 0; sign-off routing (0 opens, 0 shorts) and drc pass; run 14: 7,065 markers after the ECO; run 12: 24,719 | [kitimat_rse routing 10](runs/kitimat_rse_route_10.rst), run 19 (8f7a39c; flow 03701c0); [routing 8](runs/kitimat_rse_route_8.rst), run 18 (cfb25f3, ECO 67bb5af, repair 9bff474); [routing 4](runs/kitimat_rse_route_4.rst), run 14 (5b79a18) |
-| top sign-off | SIGNOFF PASS | run 19 (the present RTL), whole run at 2b2afb0: SIGNOFF PASS, 29 checks (setup +11.6 ps, hold +4.66 ps, port skew 56.1 ps at SS against 62.5 ps, worst slew 319.9 ps against 320 ps, drc with no judged marker, ir 1.83%, 261.0 mW); run 18 (third ECO, marker repair, threshold-voltage swaps), whole run at 14eb774: SIGNOFF PASS, 29 checks (setup +0.62 ps, hold +3.6 ps, port skew 60.6 ps at SS against 62.5 ps, worst slew 319.9 ps against 320 ps, drc with no judged marker, ir 1.83%); at 9bff474 before the swaps: 25 checks, slack, clocks and electrical open; run 14: 22 checks | [kitimat_rse routing 10](runs/kitimat_rse_route_10.rst), run 19 (2b2afb0); [routing 9](runs/kitimat_rse_route_9.rst), run 18 (14eb774); [routing 8](runs/kitimat_rse_route_8.rst), run 18 (9bff474); [routing 4](runs/kitimat_rse_route_4.rst), run 14 |
+| top sign-off | SIGNOFF PASS | run 19 (the present RTL), whole runs at 2b2afb0 and ea39a48 (present testbench): SIGNOFF PASS, 29 checks (setup +11.6 ps, hold +4.66 ps, port skew 56.1 ps at SS against 62.5 ps, worst slew 319.9 ps against 320 ps, drc with no judged marker, ir 1.83%, 261.0 mW); run 18 (third ECO, marker repair, threshold-voltage swaps), whole run at 14eb774: SIGNOFF PASS, 29 checks (setup +0.62 ps, hold +3.6 ps, port skew 60.6 ps at SS against 62.5 ps, worst slew 319.9 ps against 320 ps, drc with no judged marker, ir 1.83%); at 9bff474 before the swaps: 25 checks, slack, clocks and electrical open; run 14: 22 checks | [kitimat_rse routing 10](runs/kitimat_rse_route_10.rst), run 19 (2b2afb0); [function checks 5](runs/function_checks_5.rst) (ea39a48); [routing 9](runs/kitimat_rse_route_9.rst), run 18 (14eb774); [routing 8](runs/kitimat_rse_route_8.rst), run 18 (9bff474); [routing 4](runs/kitimat_rse_route_4.rst), run 14 |
 | hold after the tree, top | no misses | run 19: +3.95 ps after the tree's repair (2,048 hold buffers), +3.42 ps at global route with setup +20.32 ps; run 18: +6.83 ps with 4,954 hold cells in the database, setup +19.28 ps; run 17: -17.65 ps with 7,239; run 16: +7.31 ps with 6,098 (the repair's last-pass line had said 1,671, and the earlier runs' figures were taken from that line too) | [kitimat_rse routing 10](runs/kitimat_rse_route_10.rst), run 19; [routing 6](runs/kitimat_rse_route_6.rst), run 18 (cfb25f3) |
 | partition clock insertion | 255 ps at SS (budget derived again in the specification; 200 ps planned) | route 13: 241.3 ps at SS, 161.7 ps at FF (mean at the flops, extracted); route 11: 239 and 160 ps | views of route 13 (`build/kitimat_rse/views/*.insertion`), [kitimat_rse routing 10](runs/kitimat_rse_route_10.rst) |
 | partition pins ahead of the top's flops | by the partition's insertion, within 30 ps | routed run 19 (final data), `make clock-report`: -8.5 to -1.8 ps at SS, +15.7 to +23.8 ps at FF; routed run 18 (third ECO, marker repair), `make clock-report`: -23.9 to +0.1 ps at SS, +4.4 to +26.0 ps at FF; run 18's tree on placement estimates, nominal: +15.3 to +18.2 ps at SS, -13.8 to -10.6 ps at FF | [kitimat_rse routing 10](runs/kitimat_rse_route_10.rst), run 19; [routing 8](runs/kitimat_rse_route_8.rst); [routing 6](runs/kitimat_rse_route_6.rst) |
